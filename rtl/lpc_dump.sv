@@ -286,11 +286,21 @@ module lpc_dump (
     end
   end
 
+  // DUMPS
+  // The incremented count is registered ahead of its use, so the carry chain stays off
+  // dump_advance, whose fan-out is held to the A1 budget. Dump ends are over 1,000 cycles apart,
+  // so the register holds the current count plus one whenever a dump ends.
+  logic [15:0] dump_count_next;
+
+  always_ff @(posedge clk) begin
+    dump_count_next <= dump_count + 16'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       dump_count <= '0;
     end else if (finish & ~sweeping) begin
-      dump_count <= dump_count + 16'd1;
+      dump_count <= dump_count_next;
     end
   end
 
