@@ -41,7 +41,7 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # The outline follows from the die width alone, from which floorplan.py derives the core and the
 # macro sites. The width is set at RTL freeze from the measured cell and spare area.
-export LPC_DIE_WIDTH ?= 3520
+export LPC_DIE_WIDTH ?= 3480
 LPC_OUTLINE := $(shell python3 $(LPC_FLOW)/floorplan.py outline --die-width $(LPC_DIE_WIDTH))
 export DIE_AREA = $(wordlist 1,4,$(LPC_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(LPC_OUTLINE))

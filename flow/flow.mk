@@ -17,7 +17,7 @@ ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) $(MAKE) --no-print-directory -
 
 LPC_RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 LPC_RTL_FILES := $(LPC_RTL_FILES)
-LPC_DIE_WIDTH ?= 3520
+LPC_DIE_WIDTH ?= 3480
 
 # Settings in the named sections of config.mk, without comments
 config_sections = awk '/^\# [a-z ]+$$/ { keep = index(" $(1) ", " " substr($$0, 3) " ") > 0 } keep && !/^\#/' $(FLOW_CONFIG)

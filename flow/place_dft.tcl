@@ -87,6 +87,64 @@ foreach master {sg13g2_tiehi sg13g2_tielo} {
   puts "Ties $master: [llength $ties] before, [expr {[llength $ties] - $removed}] after"
 }
 
+# respin cluster
+# Revision A1 feeds TREADY into u_dump_advance_gate through spares, so the gate, its tie, the
+# kept TREADY buffer, the dumping register that drives the gate and the TVALID register are moved
+# together beside the clutter store's pin edge, where the dump stage sits, before the spares are
+# spread. A buf_8 at the port drives TREADY to the kept buffer, since A1 cannot add one.
+proc respin_cell {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "respin cluster: [llength $found] cells match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+set clutter_store [$block findInst u_dump/u_clutter_store/u_macro]
+if {$clutter_store eq "NULL"} {
+  error "respin cluster: no clutter store u_dump/u_clutter_store/u_macro"
+}
+set clutter_box [$clutter_store getBBox]
+set cluster_x [expr {[$clutter_box xMin] - 30 * $dbu}]
+set cluster_y [expr {([$clutter_box yMin] + [$clutter_box yMax]) / 2}]
+set cluster {
+  {^u_dump/u_dump_advance_gate/u_cell$} 0 0
+  {^u_dump/u_dump_advance_tie/.*u_cell$} -4 0
+  {^u_dump/u_tready_buf/u_cell$} 4 0
+  {^u_dump/dumping\$_[A-Z0-9_]+_$} 0 -6
+  {^u_dump/tvalid_q\$_[A-Z0-9_]+_$} 0 6
+}
+foreach {pattern dx dy} $cluster {
+  set inst [respin_cell $pattern]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  $inst setLocation [expr {$cluster_x + $dx * $dbu}] [expr {$cluster_y + $dy * $dbu}]
+  $inst setDoNotTouch $held
+  puts "Respin cluster: [$inst getName] at [expr {double($cluster_x) / $dbu + $dx}] [expr {double($cluster_y) / $dbu + $dy}]"
+}
+
+set tready_port [$block findBTerm m_dump_tready]
+set tready_net [$tready_port getNet]
+set kept_buffer [respin_cell {^u_dump/u_tready_buf/u_cell$}]
+set port_box [$tready_port getBBox]
+set port_x [expr {min([$port_box xMin], [[$block getCoreArea] xMax]) - 10 * $dbu}]
+set port_buffer [new_instance sg13g2_buf_8 tready_port_buffer $port_x [$port_box yMin]]
+set tready_buffered [odb::dbNet_create $block m_dump_tready_buffered]
+connect_pin $port_buffer A $tready_net
+connect_pin $port_buffer X $tready_buffered
+$kept_buffer setDoNotTouch false
+[$kept_buffer findITerm A] disconnect
+connect_pin $kept_buffer A $tready_buffered
+$kept_buffer setDoNotTouch true
+global_connect
+$port_buffer setDoNotTouch true
+$tready_buffered setDoNotTouch true
+
 # spares
 # One group per 100 um square that holds logic, at the centre of that logic: a scan flop and ten
 # gates with their inputs tied low, and a tie-high that keeps the flop out of reset. The gates and

@@ -55,6 +55,17 @@ set_input_delay {*}$core_clock -min 0.0 $dump_inputs
 set_output_delay {*}$core_clock -max 4.7 $dump_outputs
 set_output_delay {*}$core_clock -min 0.0 $dump_outputs
 
+# dump_advance, held to the budget of revision A1
+# A1 feeds TREADY into u_dump_advance_gate, where it arrives about 5.6 ns after the mean clock
+# arrival through the port buffer, the kept buffer and a spare OR2. In A0 the dumping register
+# reaches the gate about 0.6 ns after its clock, and its paths get credit for the clock path that
+# they share with their endpoints (about 0.25 ns), which the port does not. The flow therefore holds
+# paths through the gate to 4.2 ns in place of the period, so that repair builds the fan-out for A1.
+# Sign-off times A0 at its own period and judges A1 by the what-if timing of the connection.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 4.2 -through [get_pins u_dump/u_dump_advance_gate/u_cell/X] -to [get_clocks clk]
+}
+
 # core reset, register phase and scan, 40% of the core period
 # rst_n also reaches both TREADY outputs through one gate. That port-to-port path is timed
 # between this budget and the stream budget.
