@@ -6,17 +6,24 @@ OWN_CORNERS := slow fast typ
 OWN_STEPS := scan $(addprefix clock-,$(OWN_CORNERS)) floorplan xcheck
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff own-checks own-copy $(addprefix own-,$(OWN_STEPS))
+.PHONY: signoff ir-sources own-checks own-copy $(addprefix own-,$(OWN_STEPS))
 
 # whole run from a clean checkout
 # The flow must finish before anything is judged, since every later step reads its database.
 signoff:
 	@$(OWN_MAKE) final || { echo "SIGNOFF FAIL: the flow stopped"; exit 1; }
+	@$(OWN_MAKE) ir-sources || { echo "SIGNOFF FAIL: no IR feed points"; exit 1; }
 	@failed=""; \
 	signoff run signoff/lpc.toml --out build/signoff/lpc || failed="$$failed signoff"; \
 	$(OWN_MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF PASS: signoff and own checks"
+
+# IR feed points from the routed grid
+# The file is committed, so a change of the outline or the grid shows as a difference here.
+ir-sources: final
+	openroad -python -no_init -exit scripts/ir_sources.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --out signoff/lpc.power.toml
 
 # own checks, each run even when an earlier one fails
 own-checks: own-copy

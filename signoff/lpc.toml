@@ -1,12 +1,15 @@
 # Olivaceous-LPC, revision A0
-include = "signoff/lpc.limits.toml"
+include = ["signoff/lpc.limits.toml", "signoff/lpc.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lpc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lpc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lpc/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/lpc/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/lpc/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/lpc/base/6_final.gds"
 
 [[mode]]
 name = "func"
