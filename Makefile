@@ -33,6 +33,7 @@ ci-early: place
 
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/signoff.mk
 include scripts/dr_timing.mk
 
@@ -66,4 +67,4 @@ formal:
 
 # README picture of the routed layout
 picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=doc/images/lpc_layout.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=doc/images/lpc_layout.png

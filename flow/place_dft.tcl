@@ -143,7 +143,6 @@ connect_pin $kept_buffer A $tready_buffered
 $kept_buffer setDoNotTouch true
 global_connect
 $port_buffer setDoNotTouch true
-$tready_buffered setDoNotTouch true
 
 # spares
 # One group per 100 um square that holds logic, at the centre of that logic: a scan flop and ten

@@ -15,14 +15,15 @@ set ::env(CAP_MARGIN) 50
 
 # Nets into the kept cells
 # The resizer stops with RSZ-3006 when it tries to buffer a net ahead of a dont_touch pin, so
-# those nets keep what placement's repair gave them.
+# those nets keep what placement's repair gave them. The TREADY net from the port buffer to the
+# kept buffer is left free, since it times nothing in A0 and antenna repair must reach it.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL"} {
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] ne "m_dump_tready_buffered"} {
       $net setDoNotTouch true
       puts "dont_touch net [$net getName]"
     }

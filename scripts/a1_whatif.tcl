@@ -109,12 +109,16 @@ set touched [list $tready_net $tvalid_net $permit_net]
 foreach inst [list $gate $or_gate $inverter] {
   $inst setDoNotTouch false
 }
+foreach net $touched {
+  $net setDoNotTouch false
+}
 foreach inst [list $or_gate $inverter] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
         lappend touched $net
+        $net setDoNotTouch false
         $iterm disconnect
       }
     }

@@ -1,7 +1,7 @@
 # Macro pin timing and the A1 what-if on the routed database
 
 DR_TIMING_DIR ?= build/drtiming
-DR_TIMING_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/base
+DR_TIMING_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/eco
 DR_TIMING_SDC ?= flow/constraints/lpc_func.sdc
 DR_TIMING_THREADS ?= 4
 DR_TIMING_INPUT = $(DR_TIMING_DIR)/input

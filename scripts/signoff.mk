@@ -9,20 +9,23 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: signoff ir-sources own-checks own-copy $(addprefix own-,$(OWN_STEPS))
 
 # whole run from a clean checkout
-# The flow must finish before anything is judged, since every later step reads its database.
+# SIGNOFF_ARGS passes options to the command, such as --record.
+# The flow and its ECO stage must finish before anything is judged, since every later step reads
+# the ECO's database.
 signoff:
 	@$(OWN_MAKE) final || { echo "SIGNOFF FAIL: the flow stopped"; exit 1; }
+	@$(OWN_MAKE) eco || { echo "SIGNOFF FAIL: the ECO stage stopped"; exit 1; }
 	@$(OWN_MAKE) ir-sources || { echo "SIGNOFF FAIL: no IR feed points"; exit 1; }
 	@failed=""; \
-	signoff run signoff/lpc.toml --out build/signoff/lpc || failed="$$failed signoff"; \
+	signoff run signoff/lpc.toml --out build/signoff/lpc $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(OWN_MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF PASS: signoff and own checks"
 
 # IR feed points from the routed grid
 # The file is committed, so a change of the outline or the grid shows as a difference here.
-ir-sources: final
-	openroad -python -no_init -exit scripts/ir_sources.py --odb $(FLOW_RESULTS)/6_final.odb \
+ir-sources: eco
+	openroad -python -no_init -exit scripts/ir_sources.py --odb $(ECO_RESULTS)/6_final.odb \
 	  --out signoff/lpc.power.toml
 
 # own checks, each run even when an earlier one fails
@@ -39,7 +42,7 @@ own-checks: own-copy
 # The checks read a copy of the routed results, so a later flow run cannot change them midway.
 own-copy:
 	mkdir -p $(OWN_FLOW)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(OWN_FLOW)/
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(OWN_FLOW)/
 
 # scan shift through every chain
 own-scan:

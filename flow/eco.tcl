@@ -1,0 +1,154 @@
+# Hold ECO on the routed lpc database, metal layers and new cells only
+
+set step $::env(ECO_STEP)
+set work $::env(ECO_WORK)
+set corners $::env(ECO_CORNERS)
+
+# Extraction as sign-off does it: the kit's flow rules at nominal, its via resistances, then the
+# capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one. The resistance is not
+# scaled. Run it only after the database is written, since extraction drops the router's patches.
+proc extract {prefix} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set file [open $prefix.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "$prefix.spef has no capacitance unit of 1 PF"
+    }
+    set file [open $prefix.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+  puts "eco parasitics in $prefix.spef"
+}
+
+proc read_parasitics {prefix} {
+  foreach corner $::corners {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+}
+
+read_db $::env(ECO_ODB)
+
+if {$step eq "extract"} {
+  extract $work/source
+  exit
+}
+
+# libraries by corner
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# constraints of one mode, with propagated clocks
+# The SDC's port budgets count from the registers' mean clock arrival, which needs the parasitics,
+# and the timer keeps the net models that the arrival used, so the SPEF is read before and again after.
+read_parasitics $::env(ECO_SPEF_STEM)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+read_parasitics $::env(ECO_SPEF_STEM)
+
+# slack at one corner
+# With both corners in one session, the divided register clock gets a mix of their latencies, which
+# shows hold misses of up to 0.7 ns at its ports that sign-off does not see. Slack is therefore
+# judged one corner a session, as sign-off does, and the repair session is not judged.
+if {$step eq "check"} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco %s %s %s setup %.4f hold %.4f" $::env(ECO_LABEL) $::env(SIGNOFF_MODE) $corners $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    report_checks -path_delay min_max -slack_max 0 -group_path_count 50 -format end
+    if {$::env(ECO_LABEL) eq "after"} {
+      error "timing is not met in mode $::env(SIGNOFF_MODE) at corner $corners"
+    }
+  }
+  exit
+}
+
+# hold repair
+set block [ord::get_db_block]
+remove_fillers
+source $::env(FLOW_DIR)/fastroute.tcl
+global_route -start_incremental
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# changed cells and their nets
+set changed {}
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco cells added or resized: [llength $changed], nets rerouted: [dict size $nets]"
+
+# legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# routing
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Rerouted nets can break the antenna rules again, so diodes are added and the router runs again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+set drvs [drt::detailed_route_num_drvs]
+set antennas [check_antennas]
+puts "eco router violations: $drvs, antenna violations: $antennas"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+extract $work/after
+if {$drvs || $antennas} {
+  error "the router left $drvs violations and $antennas antenna violations"
+}
