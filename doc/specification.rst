@@ -599,13 +599,18 @@ waits for TVALID before it raises TREADY works, and a hold of one cycle loses no
 none. The packetizer of the next stepping may hold TREADY low for up to 64 cycles per dump, and the
 dump bound grows by the held cycles (section Pipeline and the dump bound).
 
-A0 already places the TVALID register beside the AND2 and keeps spares near both, and it holds the
-``dump_advance`` path to the budget that A1 will have. TREADY arrives 4.7 ns after the clock edge,
-and the path through the kept buffer, the spare gates and the AND2 to the eight macros' enable pins
-and the dump clock gate then has under 3.6 ns at the slow corner (9.433 - 4.7 - 0.28 ns uncertainty
-- 0.85 ns enable setup), before the 0.8 ns macro clock advance and the derates are taken off. The net
-spans all eight macros, and a metal-only change cannot rebuffer it. A what-if timing of the A1
-connection on the A0 database is run before A0 is frozen and recorded in ``runs/``.
+A0 places the AND2, its tie, the kept TREADY buffer, the ``dumping`` register and the TVALID register
+together, 30 um west of the clutter store's pin edge, where the dump stage sits, and the spare group of
+that square lies beside them. TREADY runs from its port to the kept buffer through an ``sg13g2_buf_8``,
+since A1 cannot add a buffer. TREADY arrives 4.7 ns after the mean clock arrival, and the path through
+the kept buffer, the spare gates and the AND2 to the eight macros' enable pins and the clock gates then
+has under 3.6 ns at the slow corner (9.433 - 4.7 - 0.28 ns uncertainty - 0.85 ns enable setup), before
+the macro clock advance and the derates are taken off. The net spans all eight macros, and a metal-only
+change cannot rebuffer it, so the A0 flow holds every path through the AND2 to 4.2 ns. That is the
+period less how much later TREADY reaches the gate in A1 (about 5.6 ns after the clock) than
+``dumping`` does in A0 (about 0.6 ns after its clock), and less the credit for the clock path that A0's
+paths share with their endpoints. Sign-off times A0 at its own period, and a what-if timing of the A1 connection on the routed
+A0 database judges the A1 budget before A0 is frozen. It is recorded in ``runs/``.
 
 Overflow flag
 -------------

@@ -5,11 +5,17 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/lpc/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/lpc/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/lpc/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/lpc/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/lpc/$variant/6_final.gds"
+
+# The kit's extra rules take over two hours on this die, and a release of over 10,000 cells leaves
+# them out, so the whole run does too. They are run on their own (runs/README.rst).
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
