@@ -2,7 +2,7 @@
 Olivaceous-LPC integration notes
 ================================
 
-Olivaceous-LPC is delivered as one flat hard block (``lpc``) of about 3.49 x 1.75 mm with nine SRAM
+Olivaceous-LPC is delivered as one flat hard block (``lpc``) of 3.48 x 1.74 mm with nine SRAM
 macros inside. These notes give the chip team what it needs to place, power, clock and reset the
 block. The ports and their behaviour are in the Olivaceous-LPC interface document, and the design
 itself in the Olivaceous-LPC specification.

@@ -433,9 +433,10 @@ core at 52% utilization                        5.98 to 6.03
 
 The core is therefore close to 6.0 mm2. The die is 2:1 with the long side east-west, and the core is
 derived from it with a 10 um margin. A die of width 2H and height H then has a core of
-(2H - 20) x (H - 20) um, which is 6.0 mm2 for H = 1,747 um. The die is about 3.49 x 1.75 mm and the
-core about 3.47 x 1.73 mm. The outline is fixed at RTL freeze from the measured cell and spare area,
-with the die width as the one setting, and the die (not the core) is held to 2:1.
+(2H - 20) x (H - 20) um, which is 6.0 mm2 for H = 1,747 um. The outline is fixed at RTL freeze from the
+measured cell and spare area, with the die width as the one setting, and the die (not the core) is held
+to 2:1. The frozen die is 3,480 x 1,740 um, with a core of 3,459.84 x 1,719.90 um (5.951 mm2) on the
+row and site grid, which the routed design fills to 52.0% (run r06 in ``runs/``).
 
 Macros
 ------
