@@ -85,8 +85,8 @@ run records in ``runs/``.
      - medium
      - The advance is sized from DIN, about 0.8 ns, with hold cells on the DIN pins where it falls
        short.
-     - ``make dr-timing``, run records r04 (advance not built, worst -0.306 ns) and r05 (advance built,
-       every SRAM input meets hold)
+     - ``make dr-timing``, run records r04 (advance not built, worst -0.306 ns), r05 (advance built,
+       every SRAM input meets hold) and r06 (advance 0.73 to 0.96 ns, sign-off meets hold at every pin)
    * - DR9
      - The size limit of 64,000 cells passes a netlist of 96,000 cells, three times the estimate.
      - medium
@@ -99,7 +99,8 @@ run records in ``runs/``.
        moves utilization to 52.5 to 53%.
      - medium-low
      - Spares are counted in the area that fixes the outline at RTL freeze.
-     - the floorplan check in CI, which counts spares in the utilization
+     - the floorplan check in CI, which counts spares in the utilization, and run record r06 (52.0% with
+       spares at 6.88% of the cell area)
    * - DR11
      - The plan sized the core at 2:1, while the limit checks the die. With a 20 um margin the die is
        1.977:1.
@@ -112,7 +113,8 @@ run records in ``runs/``.
        macro clock advance.
      - low
      - The specification quotes the derated figure.
-     - ``make dr-timing``, run record r04 (worst read register +0.184 ns at the slow corner)
+     - ``make dr-timing``, run records r04 (worst read register +0.184 ns at the slow corner) and r06
+       (+0.904 ns)
    * - DR13
      - In A1 the path from TREADY (4.7 ns) through spares to the eight read enables and the dump clock
        gate has a few nanoseconds, less the early macro clock. A0 gives ``dump_advance`` about 8 ns,
@@ -120,7 +122,8 @@ run records in ``runs/``.
      - medium
      - A0 holds the ``dump_advance`` path to the A1 budget, and a what-if timing of the A1 connection
        on the A0 database is run before A0 is frozen.
-     - ``make dr-timing``, run record r04 (the A1 connection misses by 3.748 ns; open)
+     - ``make dr-timing``, run records r04 (the A1 connection misses by 3.748 ns) and r06 (-0.108 ns at
+       2 of 48 endpoints, bank 0's A_MEN pins; open)
    * - DR14
      - In A1 a stall that holds only the dump stages lets the sum register and its delayed copies run
        on. The held dump beat then finds its own cell, already cleared, in a delayed copy and sends

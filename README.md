@@ -9,61 +9,70 @@ code cycle it subtracts the clutter estimate (one single-port 1024x64 macro) and
 change. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run r03](doc/images/lpc_layout.png)
+![Routed layout, run r06](doc/images/lpc_layout.png)
 
-*Routed layout of run r03, Metal2 to TopMetal1, drawn from the GDS by `make picture` (scripts/layout_picture.py).*
+*Routed layout of run r06 after its ECO, Metal2 to TopMetal1, drawn from the GDS by `make picture` (scripts/layout_picture.py).*
 
 ## Status
 
-**Not signed off.** The RTL is complete at full size (LAGS = 16) and passes its bench, coverage and mutant
-checks. The flow runs to GDS; the latest layout sign-off (r05) still misses hold at the fast corner and capacitance
-on the long buses, listed under Open. RTL freeze has not been declared.
+**Revision A0 passes sign-off.** `make signoff` on the RTL frozen at 4eb481a gave SIGNOFF PASS from the
+command (every check at both corners and in both modes, with the kit's extra DRC rules left out as a release
+leaves them out) and passed the project's own scan, clock, floorplan and four-state checks (run r06, commit
+2a29d71). Revision A1 is not built, and its what-if timing still misses by 0.108 ns (listed under Open), so
+the hand-off of both revisions is not complete.
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| pair interval, full fan-out | at most 160 cycles | 160 | bench `workload`, 96e946e |
-| dump, marker pair to last beat | at most 1,200 cycles | 1,195 worst (1,036 workload) | bench `markers`, 96e946e |
-| core clock, setup at slow corner | 9.433 ns, 0.28 ns uncertainty | WNS +0.165 ns | r05 sign-off timing, 96e946e |
-| hold, slow and fast corners | 0.05 ns uncertainty | WNS -0.057 ns at fast (18 scan inputs), every SRAM input met | r05 sign-off timing, 96e946e |
-| placed slack, slow corner | within about 5% of the period | +0.07 ns | r03 placement, 96e946e |
-| static IR drop | 3% per rail | pass, over ideal pin feeds | r05 sign-off ir, 96e946e |
-| die aspect | 1.98 to 2.02 | 2.000 (3,520 x 1,760 um) | r03 floorplan check, 96e946e |
-| utilization | 52% | 51% after routing (49.6% placed) | r05 routing; r03 floorplan check |
-| spares | at least 4% of cell area, a group per 100 um square | 6.89%, 250 groups | r03 floorplan check, 96e946e |
-| scan | eight equal chains | 7 x 689 and 1 x 688 flops | r03 floorplan check, 96e946e |
-| cells | about 32,000 (limit 64,000) | 24,717 after synthesis, without ABC buffers and with the 9 macros | r03 synthesis, 96e946e |
-| coverage | 90% lines and branches | 100% and 100% | sign-off coverage, afaa7a2 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants, afaa7a2 |
+| pair interval, full fan-out | at most 160 cycles | 160 | sign-off bench, r06, 2a29d71 |
+| dump, marker pair to last beat | at most 1,200 cycles | 1,195 worst (1,036 workload) | sign-off bench, r06, 2a29d71 |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | WNS +0.221 ns (func, slow) | sign-off, r06, 2a29d71 |
+| hold, slow and fast corners | 0.05 ns uncertainty | WNS +0.036 ns (shift, fast) | sign-off, r06, 2a29d71 |
+| static IR drop, TopMetal2 feeds at 75.6 um | 3% per rail | 0.11% (1.32 mV) | sign-off, r06, 2a29d71 |
+| die aspect | 1.98 to 2.02 | 2.000 (3,480 x 1,740 um) | sign-off goals, r06, 2a29d71 |
+| utilization, spares included | 52% | 52.0% | sign-off placement and floorplan check, r06, 2a29d71 |
+| spares | at least 4% of cell area, a group per 100 um square | 6.88%, 259 groups, every cell within 100 um of one | floorplan check, r06, 2a29d71 |
+| scan | eight equal chains | 8 x 692 flops, shift simulation passes | own checks, r06, 2a29d71 |
+| cells | about 32,000 (limit 64,000) | 24,590 logic cells after synthesis (26,161 with macros and ties) | sign-off size, r06, 2a29d71 |
+| coverage | 90% lines and branches | 100% and 100% | sign-off coverage, r06, 2a29d71 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants, r06, 2a29d71 |
+| A1 connection (review item DR13) | met at the slow corner | -0.108 ns at 2 of 48 endpoints | `make dr-timing`, r06, 2a29d71 |
 
-The commit hashes name the RTL that each run used. The run records are in [runs/](runs/).
+The run records are in [runs/](runs/), and the figures of the last whole run in runs/signoff.csv.
+
+## RTL freeze
+
+The RTL is frozen at commit 4eb481a. From here an RTL change needs a reason from a report, a review or a
+failing test, and A1 is made as a metal-only change on the routed A0 database. Measured on run r06, the
+standard cells take 718,080 um2, spares 6.88% of that (3,885 cells in 259 groups), and the nine macros
+2,377,284 um2. The die is 3,480 x 1,740 um (core 3,459.84 x 1,719.90 um), which the routed design fills to
+52.0%. The width is the one setting (`LPC_DIE_WIDTH` in flow/config.mk), from which flow/floorplan.py
+derives the core, macro sites and pins.
 
 ## Closed
 
 - Specification, interface, integration notes and the design review table (DR1 to DR18) in doc/.
 - Murphi models of the bank protocol and pipeline (`make model`), the bank's SBY proof (`make formal`), and
   the Python reference model (`model/lpc_model.py`).
-- The whole RTL at full size, its self-checking bench (ten runs, about 3 s on the RTL), 100% line and branch
+- The whole RTL at full size, its self-checking bench (ten runs, about 2 s on the RTL), 100% line and branch
   coverage, mutants above both bars, and the four-state check after reset (`make xcheck`).
-- Constraints for the `func` and `shift` modes, the flow through placement on the designed floorplan at
-  106 MHz with scan, eight chains and spares, and the early sign-off of the placed design in CI.
+- Constraints for the `func` and `shift` modes, the flow to GDS on the designed floorplan with scan, eight
+  chains, spares, the SRAM clock advance and a hold ECO on the routed database (`make eco`).
+- The whole sign-off of A0 (`make signoff`), with the IR drop fed at the chip's assumed TopMetal2 crossings.
+- The review runs DR8 and DR12 (`make dr-timing`): sign-off meets hold at every SRAM input, and the worst read
+  register has +0.904 ns.
 
 ## Open
 
-- Sign-off on the routed design (r05): hold -0.057 ns at the fast corner on 18 scan inputs in the banks, and 27
-  pins over capacitance on the bank-to-dump buses. A whole sign-off run on r03 passed the function, logic,
-  LVS, routing, antenna, grid, power and IR checks; its DRC (with the kit's extra rules) had not finished
-  when this was written. signoff/pending lists each miss with its figure.
-- IR drop is judged with every TopMetal1 pin as an ideal feed; the chip's TopMetal2 crossings are not yet given
-  as the sign-off's power sources.
-- `make signoff` (flow to GDS, the sign-off command, the project's own scan, clock and floorplan checks) is
-  written but has not yet run end to end from a clean checkout.
-- The macro clock advance (DR8) is built from r05 on (about 0.66 ns after routing, every SRAM input meets
-  hold); the DR8 report of `make dr-timing` has not been rerun on it. The read registers meet timing (DR12,
-  +0.184 ns on r03).
-- The A1 what-if timing (DR13) misses by 3.75 ns on the A0 database (r04): the kept TREADY buffer sits at the
-  port, 2.4 mm from its gate, and the flow does not hold the `dump_advance` fan-out to the A1 budget. A0 must
-  change before it is frozen, and whether the 4.7 ns TREADY budget leaves A1 feasible is open.
-- RTL freeze and the outline at 52%, then revision A1 and its equivalence proof.
+- The A1 what-if (DR13) misses by 0.108 ns and 0.049 ns at the A_MEN pins of bank 0, the farthest macros
+  from the gate, timed with the flow's SPEF (listed in signoff/pending). The flow holds the fan-out of
+  `dump_advance` to 4.2 ns but misses that by about 1.3 ns at global route, and the A0 database is not yet
+  changed to close the gap. Whether the 4.7 ns TREADY budget is enough is a question for the specification.
+- Revision A1: the respin script, its equivalence proof, its sign-off configuration and the base-layer XOR.
+- The kit's extra DRC rules on the r06 GDS (`signoff run signoff/lpc_extra_rules.toml --only drc`) had not
+  finished at this writing. On r05, four of their six decks found no marker, and the two longest had run for
+  over two hours. The density rules are not run, since the block has no metal fill.
+- `make signoff` ran end to end on this checkout with the flow results already built by the same commit; a
+  run from an empty build folder takes about three hours and was not made.
 - Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats; with sources that are
   both back-pressured and saturated the sites can stay apart (doc/interface.rst, section Pairing).
 
@@ -73,6 +82,10 @@ The commit hashes name the RTL that each run used. The run records are in [runs/
 | --- | --- |
 | `make test` | the landing check (CI): lint, four-state check, model tests, sign-off of the RTL, bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarted only when its inputs change |
+| `make eco` | the hold ECO on the routed database, written as the variant `eco` that sign-off reads |
+| `make signoff` | the flow, the ECO, the IR feed points, `signoff run signoff/lpc.toml` and the project's own checks (hours) |
+| `make dr-timing` | macro-pin hold, read registers and the A1 what-if (review items DR8, DR12, DR13) |
+| `make ir-sources`, `make picture` | the IR feed points in signoff/lpc.power.toml, and the layout picture |
 | `make model` | the Murphi models (installs rumur) |
 | `make formal` | the bank's SBY proof on z3 |
 | `make lint`, `make xcheck` | Verilator lint and the Icarus four-state check |
