@@ -14,10 +14,11 @@ A dash means the run did not reach that stage.
    r04, "DR8, DR12 and DR13 timing on the r03 database", analysis, "DR12 +0.184, A1 -3.748", \-, DR8 -0.306, \-, \-, \-, 96e946e
    r05, "SRAM clock advance, shared ties, spare clock buffers", GDS, +0.165, 0.00, -0.057, 0, 0, "3,081,676", 96e946e
    r06, "A1 cluster, DUMPS increment, 52% outline, hold ECO; whole sign-off", GDS (ECO), +0.221, 0.00, +0.036, 0, 0, "3,095,364", 4eb481a
+   r07, "A1 budget in the flow at 4.9 ns (not kept)", GDS, "+0.423, ECO script", \-, \-, 0, 0, \-, 4eb481a
 
 Area is the design area that OpenROAD reports (standard cells, spares and the nine macros, 2,377,284 um2 of
 them). The records that follow give the cause and fix of each run.
 
 Records: `r01 <r01_trial_placement.rst>`_, `r02 <r02_first_route.rst>`_, `r03 <r03_placement.rst>`_,
-`r04 <r04_dr_timing.rst>`_, `r05 <r05_clock_advance.rst>`_, `r06 <r06_freeze.rst>`_. The figures of the
+`r04 <r04_dr_timing.rst>`_, `r05 <r05_clock_advance.rst>`_, `r06 <r06_freeze.rst>`_, `r07 <r07_a1_budget.rst>`_. The figures of the
 last whole sign-off run are in ``signoff.csv``, written by ``signoff run --record``.

@@ -64,9 +64,10 @@ derives the core, macro sites and pins.
 ## Open
 
 - The A1 what-if (DR13) misses by 0.108 ns and 0.049 ns at the A_MEN pins of bank 0, the farthest macros
-  from the gate, timed with the flow's SPEF (listed in signoff/pending). The flow holds the fan-out of
-  `dump_advance` to 4.2 ns but misses that by about 1.3 ns at global route, and the A0 database is not yet
-  changed to close the gap. Whether the 4.7 ns TREADY budget is enough is a question for the specification.
+  from the gate, timed with the flow's SPEF (listed in signoff/pending; -0.110 ns with sign-off's slow SPEF).
+  The flow holds the fan-out of `dump_advance` to 4.2 ns but misses that by about 1.3 ns at global route.
+  A looser 4.9 ns bound, taken from the r06 what-if, made A1 worse (r07, -0.131 ns at 5 endpoints) and was
+  not kept. Whether the 4.7 ns TREADY budget is enough is a question for the specification.
 - Revision A1: the respin script, its equivalence proof, its sign-off configuration and the base-layer XOR.
 - The kit's extra DRC rules on the r06 GDS (`signoff run signoff/lpc_extra_rules.toml --only drc`) had not
   finished at this writing. On r05, four of their six decks found no marker, and the two longest had run for
