@@ -47,6 +47,10 @@ ran the command and the project's own checks. Its figures are in ``signoff.csv``
    FLOORPLAN CHECK PASS: 52.0%, spares 6.88% of cell area in 259 groups, chains of 692 flops
    XCHECK PASS: 1200 cycles after reset, no control output unknown
 
+``make signoff`` on a clean checkout of 1f51966, after ``make test``, rebuilt the flow from the clock tree
+on, the ECO and the sign-off in 58 minutes. It gave SIGNOFF PASS, its ``record`` check found all 17 figures
+equal to ``signoff.csv``, and the own checks passed.
+
 The kit's extra DRC rules were left out, as a release of over 10,000 cells leaves them out, and are run on
 their own by ``signoff run signoff/lpc_extra_rules.toml --only drc``. On r05 the four shorter of their six
 decks found no marker. The density rules were not run, since the block carries no metal fill.

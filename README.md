@@ -58,6 +58,9 @@ derives the core, macro sites and pins.
 - Constraints for the `func` and `shift` modes, the flow to GDS on the designed floorplan with scan, eight
   chains, spares, the SRAM clock advance and a hold ECO on the routed database (`make eco`).
 - The whole sign-off of A0 (`make signoff`), with the IR drop fed at the chip's assumed TopMetal2 crossings.
+  On a clean checkout of 1f51966 it ran after the landing check (`make test`, which builds the flow through
+  placement) in 58 minutes at 8 threads, gave SIGNOFF PASS with every recorded figure equal to
+  runs/signoff.csv, and passed the project's own checks.
 - The review runs DR8 and DR12 (`make dr-timing`): sign-off meets hold at every SRAM input, and the worst read
   register has +0.904 ns.
 
@@ -72,8 +75,6 @@ derives the core, macro sites and pins.
 - The kit's extra DRC rules on the r06 GDS (`signoff run signoff/lpc_extra_rules.toml --only drc`) had not
   finished at this writing. On r05, four of their six decks found no marker, and the two longest had run for
   over two hours. The density rules are not run, since the block has no metal fill.
-- `make signoff` ran end to end on this checkout with the flow results already built by the same commit; a
-  run from an empty build folder takes about three hours and was not made.
 - Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats; with sources that are
   both back-pressured and saturated the sites can stay apart (doc/interface.rst, section Pairing).
 
