@@ -32,7 +32,7 @@ the hand-off of both revisions is not complete.
 | utilization, spares included | 52% | 52.0% | sign-off placement and floorplan check, r06, 2a29d71 |
 | spares | at least 4% of cell area, a group per 100 um square | 6.88%, 259 groups, every cell within 100 um of one | floorplan check, r06, 2a29d71 |
 | scan | eight equal chains | 8 x 692 flops, shift simulation passes | own checks, r06, 2a29d71 |
-| cells | about 32,000 (limit 64,000) | 24,590 logic cells after synthesis (26,161 with macros and ties) | sign-off size, r06, 2a29d71 |
+| cells | about 32,000 (limit 64,000) | 24,590 logic cells after synthesis, 26,161 cells in the synthesized netlist | sign-off size, r06, 2a29d71 |
 | coverage | 90% lines and branches | 100% and 100% | sign-off coverage, r06, 2a29d71 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants, r06, 2a29d71 |
 | A1 connection (review item DR13) | met at the slow corner | -0.108 ns at 2 of 48 endpoints | `make dr-timing`, r06, 2a29d71 |
