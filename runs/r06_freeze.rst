@@ -52,8 +52,9 @@ on, the ECO and the sign-off in 58 minutes. It gave SIGNOFF PASS, its ``record``
 equal to ``signoff.csv``, and the own checks passed.
 
 The kit's extra DRC rules were left out, as a release of over 10,000 cells leaves them out, and are run on
-their own by ``signoff run signoff/lpc_extra_rules.toml --only drc``. On r05 the four shorter of their six
-decks found no marker. The density rules were not run, since the block carries no metal fill.
+their own by ``signoff run signoff/lpc_extra_rules.toml --only drc``. On r06 and on r05 the four shorter of
+their six decks found no marker, and the latch-up and front-end decks had not finished after about three and
+five hours. The density rules were not run, since the block carries no metal fill.
 
 Review runs
 -----------

@@ -73,8 +73,8 @@ derives the core, macro sites and pins.
   not kept. Whether the 4.7 ns TREADY budget is enough is a question for the specification.
 - Revision A1: the respin script, its equivalence proof, its sign-off configuration and the base-layer XOR.
 - The kit's extra DRC rules on the r06 GDS (`signoff run signoff/lpc_extra_rules.toml --only drc`) had not
-  finished at this writing. On r05, four of their six decks found no marker, and the two longest had run for
-  over two hours. The density rules are not run, since the block has no metal fill.
+  finished after almost three hours. Four of their six decks found no marker on r06 and on r05, and the two
+  longest (latch-up and front-end rules) had not finished on r05 after over five hours. The density rules are not run, since the block has no metal fill.
 - Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats; with sources that are
   both back-pressured and saturated the sites can stay apart (doc/interface.rst, section Pairing).
 
