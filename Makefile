@@ -31,6 +31,7 @@ ci-floorplan: place
 ci-early: place
 	signoff run signoff/lpc.toml --early $(PLACED) --out $(BUILD)/signoff_early
 
+include flow/libraries.mk
 include model/model.mk
 include flow/flow.mk
 include flow/eco.mk

@@ -86,7 +86,8 @@ run records in ``runs/``.
      - The advance is sized from DIN, about 0.8 ns, with hold cells on the DIN pins where it falls
        short.
      - ``make dr-timing``, run records r04 (advance not built, worst -0.306 ns), r05 (advance built,
-       every SRAM input meets hold) and r06 (advance 0.73 to 0.96 ns, sign-off meets hold at every pin)
+       every SRAM input meets hold), r06 (advance 0.73 to 0.96 ns, sign-off meets hold at every pin) and
+       r11 on sign-off's libraries (worst +0.055 ns slow and +0.051 ns fast, as sign-off reads them)
    * - DR9
      - The size limit of 64,000 cells passes a netlist of 96,000 cells, three times the estimate.
      - medium
@@ -124,7 +125,8 @@ run records in ``runs/``.
        on the A0 database is run before A0 is frozen.
      - ``make dr-timing``, run records r04 (the A1 connection misses by 3.748 ns), r06 (-0.108 ns at
        2 of 48 endpoints, bank 0's A_MEN pins), r08 to r11 (the fan-out built along its paths; r11
-       meets at all 48 endpoints, +0.380 ns) and the sign-off of A1 on the r11 base
+       meets at all 48 endpoints, +0.393 ns on sign-off's libraries) and the sign-off of A1 on the r11
+       base (+0.358 ns at the worst of those endpoints)
    * - DR14
      - In A1 a stall that holds only the dump stages lets the sum register and its delayed copies run
        on. The held dump beat then finds its own cell, already cleared, in a delayed copy and sends

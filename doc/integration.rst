@@ -14,8 +14,9 @@ Clocks
 
 The block has one clock pin, ``clk``, at 106 MHz (9.433 ns) in functional mode and 25 MHz in scan
 shift. It enters on the north edge between banks 1 and 2, and the block's own tree takes it from
-there. At the slow corner of run r11, in functional mode, the tree reaches the registers 2.131 to
-2.633 ns after the pin (mean 2.447 ns) and the macro clock pins earlier by design (mean 1.702 ns).
+there. At the slow corner of run r11, in functional mode, the tree reaches the registers 2.179 to
+2.679 ns after the pin (mean 2.493 ns) and the macro clock pins earlier by design (mean 1.738 ns), as
+the clock report gives it on sign-off's libraries and extraction.
 The port budgets count from the mean register arrival, so the chip must allow for this insertion
 delay when it balances ``clk``.
 

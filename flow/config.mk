@@ -2,6 +2,7 @@
 
 LPC_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LPC_ROOT := $(abspath $(LPC_FLOW)/..)
+include $(LPC_FLOW)/libraries.mk
 
 # design
 export DESIGN_NAME = lpc
@@ -15,19 +16,15 @@ export SDC_FILE = $(LPC_FLOW)/constraints/lpc_func.sdc
 export LPC_SDC_FILE = $(SDC_FILE)
 
 # macros
-# The SRAM views come from the kit, since the platform's copy of the 1P Liberty gives a capacitance
-# limit in farads.
+# The SRAMs of libraries.mk, with the kit's views.
 LPC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-LPC_SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(LPC_SRAMS),$(LPC_SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(LPC_SRAMS),$(LPC_SRAM_DIR)/gds/$(m).gds)
 
 # corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach m,$(LPC_SRAMS),$(LPC_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach m,$(LPC_SRAMS),$(LPC_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export SLOW_LIB_FILES = $(LPC_LIBERTY_SLOW)
+export FAST_LIB_FILES = $(LPC_LIBERTY_FAST)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(LPC_FLOW)/parasitics.tcl
 

@@ -59,6 +59,9 @@ $(ECO_WORK)/shift_fast.odb: $(ECO_WORK)/func_slow.odb
 $(ECO_WORK)/shift_slow.odb: $(ECO_WORK)/shift_fast.odb
 	$(call eco_run,repair,$<,$(ECO_WORK)/shift_fast,shift,slow,shift_slow,repair_shift_slow)
 
+# The last session's extraction is that of the result, one SPEF a corner, and the unscaled one typical.
+ECO_SPEF_STEM = $(ECO_WORK)/shift_slow
+
 # every mode and corner on the result, failing on negative slack
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/shift_slow.odb
 	$(call eco_check,$<,$(ECO_WORK)/shift_slow,after)

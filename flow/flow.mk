@@ -19,8 +19,9 @@ LPC_RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys;
 LPC_RTL_FILES := $(LPC_RTL_FILES)
 LPC_DIE_WIDTH ?= 3480
 
-# Settings in the named sections of config.mk, without comments
-config_sections = awk '/^\# [a-z ]+$$/ { keep = index(" $(1) ", " " substr($$0, 3) " ") > 0 } keep && !/^\#/' $(FLOW_CONFIG)
+# Settings in the named sections of config.mk and the library lists, without comments
+config_sections = awk '/^\# [a-z ]+$$/ { keep = index(" $(1) ", " " substr($$0, 3) " ") > 0 } keep && !/^\#/' $(FLOW_CONFIG); \
+  grep -v '^\#' $(FLOW_DIR)/libraries.mk
 common_sections = design macros corners
 
 # Replace the stamp only when the hash of the stage's inputs differs.

@@ -2,19 +2,13 @@
 
 set started [clock milliseconds]
 
-# corner views
+# libraries of the corner, as sign-off reads them
 set corner $::env(LPC_CORNER)
-set views {
-  slow {cells slow_1p08V_125C macros slow_1p08V_125C}
-  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+if {![info exists ::env(LPC_LIBERTY_[string toupper $corner])]} {
+  error "no library list LPC_LIBERTY_[string toupper $corner] for corner '$corner' (flow/libraries.mk)"
 }
-if {![dict exists $views $corner]} {
-  error "LPC_CORNER is '$corner', expected one of: [dict keys $views]"
-}
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views $corner cells].lib
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $views $corner macros].lib
+foreach library $::env(LPC_LIBERTY_[string toupper $corner]) {
+  read_liberty $library
 }
 read_db $::env(LPC_DATABASE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -16,14 +16,11 @@ proc fail {text} {
   exit 1
 }
 
-# libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-  lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+# libraries of the corner, as sign-off reads them
+if {![info exists ::env(LPC_LIBERTY_[string toupper $corner])]} {
+  fail "no library list LPC_LIBERTY_[string toupper $corner] for corner '$corner' (flow/libraries.mk)"
 }
+set libraries $::env(LPC_LIBERTY_[string toupper $corner])
 foreach library $libraries {
   read_liberty $library
 }

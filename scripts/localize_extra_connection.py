@@ -3,7 +3,6 @@
 extra-connection faults, section 3.2)."""
 
 import argparse
-import glob
 import heapq
 import json
 import os
@@ -1276,9 +1275,9 @@ def main():
     # cell functions
     liberty = args.liberty
     if not liberty:
-        kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
-        liberty = [os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
-        liberty += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", "RM_IHPSG13_*_typ_1p20V_25C.lib")))
+        if not os.environ.get("LPC_LIBERTY_TYP"):
+            fail("no --liberty and no library list LPC_LIBERTY_TYP (flow/libraries.mk)")
+        liberty = os.environ["LPC_LIBERTY_TYP"].split()
     for path in liberty:
         if not os.path.isfile(path):
             fail(f"no Liberty file {path}")

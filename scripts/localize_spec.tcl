@@ -1,11 +1,9 @@
 # Patched RTL as flat Yosys gates, the specification side of the extra-connection localization
 yosys -import
 
-# kit cells and SRAMs as black boxes
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-  read_liberty -lib $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+# cells and SRAMs as black boxes, from the typical corner's libraries
+foreach library $::env(LPC_LIBERTY_TYP) {
+  read_liberty -lib $library
 }
 
 # the flow's front end

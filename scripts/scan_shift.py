@@ -12,7 +12,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 8
 
 KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+# cell functions from the standard-cell library of the typical corner's list
+CELL_LIBERTY = next((Path(library) for library in os.environ.get("LPC_LIBERTY_TYP", "").split()
+                     if Path(library).name.startswith("sg13g2_stdcell_")), None)
 SRAM_VERILOG = KIT / "sg13g2_sram/verilog"
 SRAM_MODELS = [
     SRAM_VERILOG / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
@@ -130,6 +132,8 @@ def main():
     failed = []
 
     # netlist and cells
+    if CELL_LIBERTY is None:
+        sys.exit("SCAN SHIFT FAIL: no standard-cell library in LPC_LIBERTY_TYP (flow/libraries.mk)")
     models, cells, flop_cells = cell_models(args.work)
     instances, loads = read_netlist(args.netlist)
     used = {cell for cell, _ in instances.values()}

@@ -45,7 +45,10 @@ own-checks: own-copy
 # The checks read a copy of the routed results, so a later flow run cannot change them midway.
 own-copy:
 	mkdir -p $(OWN_FLOW)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(OWN_FLOW)/
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(OWN_FLOW)/
+	cp $(ECO_SPEF_STEM).slow.spef $(OWN_FLOW)/slow.spef
+	cp $(ECO_SPEF_STEM).fast.spef $(OWN_FLOW)/fast.spef
+	cp $(ECO_SPEF_STEM).spef $(OWN_FLOW)/typ.spef
 
 # scan shift through every chain
 own-scan:
@@ -56,7 +59,7 @@ OWN_MODES := func flow/constraints/lpc_func.sdc shift flow/constraints/lpc_shift
 
 $(addprefix own-clock-,$(OWN_CORNERS)): own-clock-%:
 	mkdir -p $(OWN_BUILD)/clock
-	LPC_CORNER=$* LPC_ODB=$(OWN_FLOW)/6_final.odb LPC_SPEF=$(OWN_FLOW)/6_final.spef LPC_MODES="$(OWN_MODES)" \
+	LPC_CORNER=$* LPC_ODB=$(OWN_FLOW)/6_final.odb LPC_SPEF=$(OWN_FLOW)/$*.spef LPC_MODES="$(OWN_MODES)" \
 	  LPC_REPORT=$(OWN_BUILD)/clock/$*.rpt openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 # floorplan and scan targets on the routed database

@@ -1,6 +1,8 @@
 # Hand-off views of the lpc block, one folder per revision
 .DELETE_ON_ERROR:
 
+include flow/libraries.mk
+
 VIEWS_BUILD ?= build/views
 VIEWS_A0_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/eco
 VIEWS_A1_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/a1

@@ -6,14 +6,11 @@ set mode $::env(SIGNOFF_MODE)
 set output $::env(VIEWS_OUTPUT)
 set revision [string toupper $::env(VIEWS_REVISION)]
 
-# libraries by corner, the flow's standard cells and the kit's SRAMs
+# libraries by corner, as sign-off reads them
 define_corners {*}$corners
 foreach corner $corners {
-  set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-  set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+  foreach library $::env(LPC_LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $library
   }
 }
 

@@ -25,7 +25,7 @@ of the two GDS files shows no difference below Metal1. The release commit is 055
 | --- | --- | --- | --- | --- |
 | core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | sign-off, r11, 3cc6d8e |
 | hold, slow and fast corners | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | sign-off, r11, 3cc6d8e |
-| A1 connection, TREADY to 48 endpoints (DR13) | met, with 0.05 ns to spare | +0.312 ns (what-if, sign-off extraction) | met (in the setup above) | `make dr-timing`, sign-off, r11 |
+| A1 connection, TREADY to 48 endpoints (DR13) | met, with 0.05 ns to spare | +0.393 ns (what-if on sign-off's libraries and extraction) | +0.358 ns (routed) | `make dr-timing`, sign-off, r11 |
 | pair interval, full fan-out | at most 160 cycles | 160 | 160 | sign-off bench, r11 |
 | dump, marker pair to last beat | at most 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | sign-off bench, r11 |
 | static IR drop, TopMetal2 feeds at 75.6 um | 3% per rail | 0.105% (1.26 mV) | the same grid | sign-off, r11 |
