@@ -20,7 +20,7 @@ all: test
 PLACED := build/flow/results/ihp-sg13g2/lpc/base/3_place.odb
 
 # landing check: RTL, bench, coverage and mutants, then the flow through placement and its early sign-off
-test: lint xcheck model-test ci-signoff place ci-floorplan ci-early
+test: lint xcheck model-test bench-revision ci-signoff place ci-floorplan ci-early
 
 ci-signoff:
 	signoff run signoff/lpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -43,6 +43,7 @@ include scripts/localize.mk
 include scripts/views.mk
 include scripts/xor.mk
 include scripts/a1_checks.mk
+include scripts/bench_revision.mk
 
 # lint of the whole RTL
 lint:

@@ -47,6 +47,9 @@
       "tb/lpc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "LPC_REVISION=0"
+    ],
     "data": [
       "tests/cases"
     ],

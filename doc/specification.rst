@@ -675,10 +675,13 @@ run               what it exercises
                   which A0 ignores
 ================= ========================================================================================
 
-The design description of A1 (``eco/a1/design.json``) names the patched RTL that ``make a1-rtl``
-builds and compiles the same bench with ``LPC_A1``. The bench then expects revision 1 in ID and
-honours TREADY, and its dump receiver holds beats by plan. A1 runs the nine runs above other than
-``tready``, and the three below in its place.
+The bench is told the revision under test by the define ``LPC_REVISION``, which each design
+description sets among its bench defines (``LPC_REVISION=0`` for A0, ``LPC_REVISION=1`` for A1). The
+bench expects that number in the low byte of ID, and from revision 1 on it honours TREADY and its dump
+receiver holds beats by plan. Without the define the bench does not compile, and
+``make bench-revision`` checks that the A0 RTL under revision 1 or 2 fails at the first ID read. The
+design description of A1 (``eco/a1/design.json``) names the patched RTL that ``make a1-rtl`` builds.
+A1 runs the nine runs above other than ``tready``, and the three below in its place.
 
 ================= ========================================================================================
 run               what it exercises

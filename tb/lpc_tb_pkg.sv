@@ -15,13 +15,10 @@ package lpc_tb_pkg;
   localparam int WORKLOAD_DUMP_BEATS = 4096;
   localparam int HOLD_BUDGET = 64;
 
-  // The A1 design description compiles the bench with LPC_A1, which expects the A1 ID and holds
-  // beats while TREADY is low.
-`ifdef LPC_A1
-  localparam int REVISION = 1;
-`else
-  localparam int REVISION = 0;
-`endif
+  // Each design description sets LPC_REVISION among its bench defines, to the revision that its RTL
+  // reports in ID, and a compile without it stops here. From revision 1 on a dump beat must wait
+  // while TREADY is low.
+  localparam int REVISION = `LPC_REVISION;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;

@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "defines": [
-      "LPC_A1"
+      "LPC_REVISION=1"
     ],
     "data": [
       "tests/cases"

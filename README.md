@@ -97,7 +97,7 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing check (CI): lint, four-state check, model tests, sign-off of the RTL, bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
+| `make test` | the landing check (CI): lint, four-state check, model tests, the bench under a wrong revision, sign-off of the RTL, bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarted only when its inputs change |
 | `make eco` | the hold ECO on the routed database, written as the variant `eco` that A0's sign-off reads |
 | `make a1-rtl`, `make a1-synth`, `make a1` | A1's patched RTL, its synthesis, and the respin on the ECO's database (variant `a1`) |
@@ -108,6 +108,7 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
 | `make own-checks` | scan shift, clock reports, floorplan, four-state checks of both revisions, XOR and localization |
 | `make ir-sources`, `make picture` | the IR feed points in signoff/lpc.power.toml, and the layout picture |
 | `make model`, `make formal` | the Murphi models (installs rumur), and the bank's SBY proof on z3 |
+| `make bench-revision` | the bench on the A0 RTL without a revision define and under revisions 1 and 2, which must stop at the compile and at the ID check |
 | `make lint`, `make xcheck`, `make xcheck-netlist` | Verilator lint and the Icarus four-state check on the RTL or a routed netlist |
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD-flow-scripts
