@@ -88,8 +88,11 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
 - The sign-off and release runs of r11 were started by hand in parallel with the commands that
   `make signoff` runs in sequence. `make signoff` was not run end to end from a clean checkout on r11
   (it was on r06, in 58 minutes for A0 alone).
-- Two mutants survive on both revisions: the bank's double forwarding hit (covered only by the bank proof)
-  and the overflow clear, which the kept tie hides.
+- Two mutants survive on both revisions. The bank's double forwarding hit (`take_copy2_q` taken with an add-stage
+  hit as well) cannot occur at the top level, because each bank sees two updates of one cell at least four
+  slots apart and a dump reads each cell once, starting one slot after the marker pair's last update. The bank
+  proof (`make formal`), which drives unconstrained streams, fails on that mutant at its ninth step. The other
+  survivor is the overflow clear, which the kept tie hides.
 - Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats; with sources that are
   both back-pressured and saturated the sites can stay apart (doc/interface.rst, section Pairing).
 
