@@ -16,10 +16,11 @@ and the notes for the chip team in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0: revisions A0 and A1 both pass sign-off.** On run r11 (A0 base commit 3cc6d8e, RTL frozen at
-4eb481a), `signoff run` gave SIGNOFF PASS for A0 (signoff/lpc.toml) and for A1 (signoff/lpc_a1.toml), each
-with `--record` and again with `--release`, and the project's own checks passed on both. The base-layer XOR
-of the two GDS files shows no difference below Metal1. The release commit is 055ab8c.
+**Release 1.0.1: revisions A0 and A1 both pass sign-off.** `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout of commit 965e4ae rebuilt the flow, the ECO, the A1 respin and the views, and gave SIGNOFF
+PASS for A0 (signoff/lpc.toml) and for A1 (signoff/lpc_a1.toml), with the project's own checks passing
+(runs/release_1_0_1.rst). The databases are those of run r11 (A0 base commit 3cc6d8e, RTL frozen at
+4eb481a), to the last digit. The base-layer XOR of the two GDS files shows no difference below Metal1.
 
 | target (specification) | limit | A0 | A1 | run, commit |
 | --- | --- | --- | --- | --- |
@@ -39,8 +40,9 @@ of the two GDS files shows no difference below Metal1. The release commit is 055
 | base layers of A1 | no difference below Metal1 | | XOR PASS, Metal1 to Via3 differ | `make xor`, r11 |
 | power | (estimate, typical corner) | 116.6 mW | 116.6 mW | sign-off, r11 |
 
-The run records are in [runs/](runs/), r11 in [runs/r11_a0_base.rst](runs/r11_a0_base.rst), and the
-recorded figures of both revisions in runs/signoff.csv.
+The run records are in [runs/](runs/), r11 in [runs/r11_a0_base.rst](runs/r11_a0_base.rst), the release
+run in [runs/release_1_0_1.rst](runs/release_1_0_1.rst), and the recorded figures of both revisions in
+runs/signoff.csv.
 
 ## RTL freeze and the A0 base
 
@@ -53,9 +55,12 @@ flow/config.mk, from which flow/floorplan.py derives the core, macro sites and p
 
 ## Release
 
-Release 1.0 is commit 055ab8c, with the figures above (run r11). Later commits change documents only, but for 94eb7e9, which lets an ECO session that repairs nothing pass its database on. That path was not taken on r11, where both func sessions repaired cells and both shift sessions found no miss. Its hand-off is the two
-GDS files, the A1 respin script (flow/a1_respin.tcl, `make a1`) with its equivalence proof (the `equiv`
-and `rtl` checks of signoff/lpc_a1.toml), the base-layer XOR (`make xor`), and the views of both
+Release 1.0.1 is commit 965e4ae, with the figures above. Against release 1.0 (commit 055ab8c) it adds one
+list of timing libraries per corner for the flow and every own script (flow/libraries.mk, run record
+runs/r11_timing_libraries.rst), the bench's revision define, and an ECO session that repairs nothing
+passing its database on (94eb7e9, taken by both shift sessions). No database changed. Its hand-off is the
+two GDS files, the A1 respin script (flow/a1_respin.tcl, `make a1`) with its equivalence proof (the
+`equiv` and `rtl` checks of signoff/lpc_a1.toml), the base-layer XOR (`make xor`), and the views of both
 revisions (`make views`; the LEF and Liberty are committed in views/).
 
 ## Closed
@@ -72,7 +77,13 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
   (runs/eco_shift_r06.rst).
 - A1: the respin script, its sign-off with the frozen check against A0, the XOR, the extra-connection
   localization with two miswired cases (`make localize`), and A1's own scan and four-state checks.
-- Sign-off and release runs of both revisions on r11, with the project's own checks.
+- Sign-off and release runs of both revisions on r11, with the project's own checks, and `make signoff` with the
+  release bars from a clean checkout of release 1.0.1 in about two hours.
+- The flow, the ECO and every own timing script read one list of libraries per corner, the one that sign-off
+  reads, and the own timing scripts read the ECO's extraction of each corner. The macro-pin hold of review
+  item DR8 now equals sign-off's at the worst pin of both corners (runs/r11_timing_libraries.rst).
+- The bench takes the revision under test (ID value and TREADY behaviour) from the `LPC_REVISION` define of
+  each design description, so that a new stepping needs no edit of tb/.
 
 ## Open
 
@@ -80,14 +91,12 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
   detection behind the kept tie `u_overflow_read_tie`, STATUS[8] reads 0, and nothing more is built. It
   is the one row of signoff/pending (`overflow_flag`).
 - The kit's extra DRC rules are left out of the sign-off runs, as a release of over 10,000 cells leaves
-  them out. On r05 and r06 four of their six decks found no marker and the latch-up and front-end decks
-  had not finished after about five and three hours. They were not run on r11. The density rules are not
-  run, since the block carries no metal fill.
+  them out, and run on their own (`signoff run signoff/lpc_extra_rules.toml --only drc`, with
+  `-D variant=a1` for A1). On the release databases of both revisions four of their six decks and the
+  main decks found no marker; the front-end and latch-up decks were still running after three hours
+  (runs/release_1_0_1.rst). The density rules are not run, since the block carries no metal fill.
 - The IR feed points assume the chip's TopMetal2 crossings at a 75.6 um pitch, to be confirmed by the
   chip team.
-- The sign-off and release runs of r11 were started by hand in parallel with the commands that
-  `make signoff` runs in sequence. `make signoff` was not run end to end from a clean checkout on r11
-  (it was on r06, in 58 minutes for A0 alone).
 - Two mutants survive on both revisions. The bank's double forwarding hit (`take_copy2_q` taken with an add-stage
   hit as well) cannot occur at the top level, because each bank sees two updates of one cell at least four
   slots apart and a dump reads each cell once, starting one slot after the marker pair's last update. The bank
