@@ -72,8 +72,12 @@ markers in each deck's report:
    extra2, , "15 min, 0", "15 min, 0"
    extra3, , "14 min, 0", "14 min, 0"
    extra5, , "7 min, 0", "7 min, 0"
-   extra0, "front end (NW, Act, Gat, pSD, Cnt and others)", "running since 22:10", "running since 22:10"
-   extra4, "latch-up (LU.c, LU.c1)", "running since 22:10", "running since 22:10"
+   extra0, "front end (NW, Act, Gat, pSD, Cnt and others)", "3 h 43 min, 0", "3 h 42 min, 0"
+   extra4, "latch-up (LU.c, LU.c1)", "stopped after 5 h 0 min, no report", "stopped after 5 h 0 min, no report"
 
-So far no deck has found a marker. The front-end and latch-up decks are the two that had not finished on
-r05 and r06 either.
+Eight of the nine decks finished on each revision and found no marker. The latch-up deck had not
+finished after five hours on either revision, so both runs were stopped at 03:10 and the command printed
+no verdict. As on r05 and r06, the latch-up rules LU.c and LU.c1 therefore stay unchecked on this die.
+The front-end deck, which had not finished on r05 and r06, finished here in 3 h 43 min. No pending row
+stands for the latch-up deck, since a row on ``lpc:drc`` would also cover the main rules of every whole
+run.

@@ -92,9 +92,10 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
   is the one row of signoff/pending (`overflow_flag`).
 - The kit's extra DRC rules are left out of the sign-off runs, as a release of over 10,000 cells leaves
   them out, and run on their own (`signoff run signoff/lpc_extra_rules.toml --only drc`, with
-  `-D variant=a1` for A1). On the release databases of both revisions four of their six decks and the
-  main decks found no marker; the front-end and latch-up decks were still running after three hours
-  (runs/release_1_0_1.rst). The density rules are not run, since the block carries no metal fill.
+  `-D variant=a1` for A1). On the release databases of both revisions the main decks and five of the six
+  extra decks, the front-end deck among them (3 h 43 min), found no marker. The latch-up deck (LU.c,
+  LU.c1) had not finished after five hours on either revision and was stopped, so those two rules are
+  unchecked (runs/release_1_0_1.rst). The density rules are not run, since the block carries no metal fill.
 - The IR feed points assume the chip's TopMetal2 crossings at a 75.6 um pitch, to be confirmed by the
   chip team.
 - Two mutants survive on both revisions. The bank's double forwarding hit (`take_copy2_q` taken with an add-stage
