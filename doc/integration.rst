@@ -41,8 +41,8 @@ interface and is synchronous to the register clock. Both are active low. The min
 ``s_axil_aresetn``. ``clk`` must run, and ``axil_clk_en`` must keep toggling, while either reset is
 low.
 
-The two resets are independent and may be applied and released in any order. At power-up we
-suggest asserting both together and releasing ``s_axil_aresetn`` first, so that the code table can
+The two resets are independent and may be applied and released in any order. At power-up, assert
+both together and release ``s_axil_aresetn`` first, so that the code table can
 be written while the core sweeps its banks. After ``rst_n`` rises the block sweeps its banks for
 about 1,030 cycles with both site streams not ready, and then drops stream data until it has seen
 one code-cycle end. A register-interface reset leaves the core running, and resets the code table
@@ -471,7 +471,7 @@ fast corner is at -40 C and 1.32 V. The kit has no fast view of the macros at -4
 fast-corner timing mixes the two as the kit provides them. This is a known difference, and a chip
 that times its fast corner with the same files makes it too.
 
-We compared the kit's two-port macro files at 0.1 ns clock and data slew and a 10 fF load.
+The table gives the kit's two-port macro files at 0.1 ns clock and data slew and a 10 fF load.
 
 ================================== ============= ============== =============
 arc of RM_IHPSG13_2P_1024x32       fast, -55 C   typical, 25 C  slow, 125 C
@@ -519,7 +519,7 @@ GDS, netlist, SPEF and SDC are built, not committed. Each model is read back in 
 the clock-to-output of ``m_dump_tdata[0]`` must match the block's own timing within 0.5% (2.909 ns
 in both at the slow corner of r11 in A0 and A1, and 2.911 ns in B0).
 
-We found these limits when the views were built, and a chip that uses them must allow for them.
+The views have these limits, and a chip that uses them must allow for them.
 
 * The Liberty models cover the functional mode only, and there is no model of scan shift. The chip
   must time shift flat, with the netlist and SPEF, or hold the scan ports to the budgets that the

@@ -252,7 +252,7 @@ stage would lose the sum that it should forward and take its own clearing zero i
 the four cells of a beat.
 
 The port-B write enable is not gated, so a held sum register writes the same word again in each held
-cycle. Reads are off during a hold, so these writes meet no read. We keep it ungated so that the A1
+cycle. Reads are off during a hold, so these writes meet no read. It stays ungated so that the A1
 TREADY path stays off the eight WEN pins. A held read keeps its data on DOUT, because the macro keeps
 port A's output over a cycle without a port-A read, also while port B writes. The kit's functional
 model behaves so, and the design relies on it.
@@ -298,7 +298,7 @@ LAGS   cycles a pair  updates a pair  history flops (2 sites x 32 bits each)
 16     160            544             1,024
 ====== ============== =============== ======================================
 
-By our estimate a lag costs 64 history flops and a 64-bit input of the operand select, about 150 to
+By estimate a lag costs 64 history flops and a 64-bit input of the operand select, about 150 to
 200 cells, so the accepted range moves the count by 600 to 800 cells, about 2 to 3% of the block.
 The count is recorded with its ``LAGS`` setting at each synthesis.
 
@@ -513,10 +513,10 @@ the full height and are the block's supply pins. TopMetal2 is left to the chip, 
 no other layer.
 
 The hand-off sheet allows a static IR drop of 3% per rail. In the chip the drop of the chip's grid,
-from its supply to our TopMetal1 pins, adds to the drop inside the block, so the budget is shared
-between the two levels. We take 2% for the block, measured from the TopMetal1 pins to any cell or
+from its supply to the block's TopMetal1 pins, adds to the drop inside the block, so the budget is shared
+between the two levels. The block takes 2%, measured from the TopMetal1 pins to any cell or
 macro pin, and assume that the chip delivers the supply to those pins within 1%. The block is fed
-only where the chip's TopMetal2 straps cross its TopMetal1 pins. We assume horizontal TopMetal2
+only where the chip's TopMetal2 straps cross its TopMetal1 pins. The block assumes horizontal TopMetal2
 straps at a 75.6 um pitch, VDD and VSS in turn, until the chip team confirms its grid, and the
 sign-off run feeds the grid at those crossings only. The drop is judged at the typical corner with
 the activity of the workload run.
@@ -564,7 +564,7 @@ the scan flops and the chains. The shift clock is 25 MHz.
 
 A spare group is a scan flop and about ten gates (NAND2, NOR2, AND2, OR2, MUX2, INV, XOR2, AO21),
 about 165 um2 with sg13g2_sdfrbp_1 and the _1 gates. One group goes into each 100 um square that
-holds logic, and the spares are at least 4% of the cell area. By our estimate the logic covers 180
+holds logic, and the spares are at least 4% of the cell area. By estimate the logic covers 180
 to 350 such squares, which gives 0.03 to 0.06 mm2 of spares, above the 0.028 mm2 that 4% of 0.7 mm2
 asks for. Spare flops are clocked and chained, and spare inputs are tied. Spares must sit in the crowded
 regions too, at the west end of the channel and around the dump stage, because that is where the
