@@ -18,16 +18,15 @@ and the notes for the chip team in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0.1: revisions A0 and A1 both pass sign-off.** `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout of commit 965e4ae rebuilt the flow, the ECO, the A1 respin and the views, and gave SIGNOFF
-PASS for A0 (signoff/lpc.toml) and for A1 (signoff/lpc_a1.toml), with the project's own checks passing
-(runs/release_1_0_1.rst). The databases are those of run r11 (A0 base commit 3cc6d8e, RTL frozen at
-4eb481a), to the last digit. The base-layer XOR of the two GDS files shows no difference below Metal1.
-
-**Stepping B0 passes sign-off with the release bars at 96.42 mW** (signoff/lpc_b0.toml, goal 99 mW),
-on run b0_r01 built by the scripts of commit 81779f7, and passes the project's own checks on its routed
-database (runs/b0_r01.rst). Release 1.1, which needs one `make signoff` of A0, A1 and B0 from a clean
-checkout, is not declared yet.
+**Release 1.1: revisions A0, A1 and B0 pass sign-off with the release bars.** `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 50bce47 rebuilt the flow, the ECO, the A1 respin,
+B0's flow and ECO and the views of the three revisions in 4 h 19 min, and gave SIGNOFF PASS for A0
+(signoff/lpc.toml), A1 (signoff/lpc_a1.toml) and B0 (signoff/lpc_b0.toml), with the project's own
+checks of all three passing (runs/release_1_1.rst). A0 and A1 are the databases of release 1.0.1 (run
+r11: A0 base commit 3cc6d8e, RTL frozen at 4eb481a) to the last digit and, by `strmcmp`, the same GDS.
+B0 is the database of run b0_r01 (scripts of 81779f7), at 96.42 mW against its goal of 99 mW. The
+base-layer XOR of A0 and A1 shows no difference below Metal1. Each sign-off run's `record` check found
+the figures of runs/signoff.csv again, so the table below holds for release 1.1.
 
 | target (specification) | limit | A0 | A1 | B0 | run, commit (B0: run b0_r01, scripts of 81779f7) |
 | --- | --- | --- | --- | --- | --- |
@@ -48,7 +47,8 @@ checkout, is not declared yet.
 | power | B0: at most 99 mW, typical corner | 116.6 mW | 116.6 mW | 96.42 mW | sign-off, r11; b0_r01 (B0) |
 
 The run records are in [runs/](runs/), r11 in [runs/r11_a0_base.rst](runs/r11_a0_base.rst), the release
-run in [runs/release_1_0_1.rst](runs/release_1_0_1.rst), B0's run in [runs/b0_r01.rst](runs/b0_r01.rst),
+runs in [runs/release_1_0_1.rst](runs/release_1_0_1.rst) and [runs/release_1_1.rst](runs/release_1_1.rst),
+B0's run in [runs/b0_r01.rst](runs/b0_r01.rst),
 and the recorded figures of every revision in runs/signoff.csv.
 
 ## RTL freeze and the A0 base
@@ -80,7 +80,14 @@ as the class table of the two sign-off runs shows (`make power-classes`, runs/b0
 
 ## Release
 
-Release 1.0.1 is commit 965e4ae, with the figures above. Against release 1.0 (commit 055ab8c) it adds one
+Release 1.1 is commit 50bce47, with the figures above. It adds stepping B0 to release 1.0.1: its RTL
+patches (eco/b0/), flow (flow/b0/), constraints, sign-off configuration (signoff/lpc_b0.toml), own checks
+(`make b0-own-checks`) and views (views/b0/), and the project's latch-up deck in the sign-off of A0 and
+B0. A0 and A1 are built by the same RTL, scripts and flow settings as in release 1.0.1, and their GDS
+files are the same layouts. Its hand-off adds B0's GDS and views to those of release 1.0.1. Later
+commits change only records and documents.
+
+Release 1.0.1 is commit 965e4ae. Against release 1.0 (commit 055ab8c) it adds one
 list of timing libraries per corner for the flow and every own script (flow/libraries.mk, run record
 runs/r11_timing_libraries.rst), the bench's revision define, and an ECO session that repairs nothing
 passing its database on (94eb7e9, taken by both shift sessions). No database changed. Its hand-off is the
@@ -104,6 +111,8 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
   localization with two miswired cases (`make localize`), and A1's own scan and four-state checks.
 - Sign-off and release runs of both revisions on r11, with the project's own checks, and `make signoff` with the
   release bars from a clean checkout of release 1.0.1 in about two hours.
+- Release 1.1: `make signoff` with the release bars from a clean checkout of 50bce47, for A0, A1 and B0
+  and the own checks of all three, in 4 h 19 min (runs/release_1_1.rst).
 - The flow, the ECO and every own timing script read one list of libraries per corner, the one that sign-off
   reads, and the own timing scripts read the ECO's extraction of each corner. The macro-pin hold of review
   item DR8 now equals sign-off's at the worst pin of both corners (runs/r11_timing_libraries.rst).
@@ -127,8 +136,6 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
 - The sticky overflow bit waits on the customer's approval of the register map. A0 and A1 carry its
   detection behind the kept tie `u_overflow_read_tie`, STATUS[8] reads 0, and nothing more is built. It
   is a row of signoff/pending (`overflow_flag`).
-- Release 1.1 is not declared. It needs one `make signoff SIGNOFF_ARGS=--release` of A0, A1 and B0 from
-  a clean checkout, which takes about three hours.
 - The kit's extra DRC rules are left out of the sign-off runs, as a release of over 10,000 cells leaves
   them out, and run on their own (`signoff run signoff/lpc_extra_rules.toml --only drc`, with
   `-D variant=a1` for A1). On the release databases of both revisions the main decks and five of the six
@@ -170,7 +177,7 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
 | `make eco` | the hold ECO on the routed database, written as the variant `eco` that A0's sign-off reads |
 | `make a1-rtl`, `make a1-synth`, `make a1` | A1's patched RTL, its synthesis, and the respin on the ECO's database (variant `a1`) |
 | `make signoff` | the flow, the ECO, the IR feed points, A1, B0, the views, sign-off of the three revisions and the own checks (hours) |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode of both revisions |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode of A0, A1 and B0 |
 | `make xor`, `make localize` | the base-layer XOR of A0 and A1, and the extra-connection localization on A1 |
 | `make dr-timing` | macro-pin hold, read registers and the A1 what-if (review items DR8, DR12, DR13) |
 | `make own-checks` | scan shift, clock reports, floorplan, four-state checks of both revisions, XOR and localization |
