@@ -102,7 +102,8 @@ It was started again at 11:45 with ``-j 4``, which splits them.
 
 Neither was the only DRC run on the machine: each ran beside the other, beside the release run's
 flow and its three sign-off runs, and A0's beside the ``--only drc`` run of B0 named above. The
-machine has 15 cores and 47 GB; its memory in use peaked at 35.6 GB (13:03, while the release run signed off A1) (sampled every minute).
+machine has 15 cores and 47 GB; its memory in use peaked at 35.6 GB (13:03, sampled every minute, while
+the release run signed off A1).
 
 .. csv-table::
    :header: deck, A0, B0
@@ -112,7 +113,14 @@ machine has 15 cores and 47 GB; its memory in use peaked at 35.6 GB (13:03, whil
    extra2, "19 min, 0", "17 min, 0"
    extra3, "16 min, 0", "17 min, 0"
    extra5, "7 min, 0", "8 min, 0"
-   "extra0 (front end)", "running, started 09:41", "running, started 11:54"
-   "extra4 (latch-up, LU.c and LU.c1)", "running, started 09:41", "running, started 11:54"
+   "extra0 (front end)", "4 h 18 min, 0", "not finished after 3 h 5 min (stopped)"
+   "extra4 (latch-up, LU.c and LU.c1)", "not finished after 5 h 18 min (stopped), 2.34 GB", "not finished after 3 h 5 min (stopped), 2.21 GB"
 
-This table was written at 14:00, while the front-end and latch-up decks of both runs were still running.
+Both runs were stopped at 14:59 to end the session's runs, and the command printed no verdict. The
+latch-up deck ran on one core at 100% with its memory flat, as in the first attempt. On A0 it has now
+run 5 h 30 min and 5 h 18 min without finishing, with the same command version, so the row
+``lpc_extra_rules:drc`` of signoff/pending stands, and the project's deck, which passed inside the
+sign-off of A0 and B0 above, stands in. On B0 the main decks and four extra decks found no marker;
+its front-end and latch-up decks have no result. The front-end deck of A0 took 4 h 18 min here
+against 3 h 37 min in the first attempt, most likely because the machine carried more work beside
+it; the cause was not measured.

@@ -137,18 +137,18 @@ revisions (`make views`; the LEF and Liberty are committed in views/).
   detection behind the kept tie `u_overflow_read_tie`, STATUS[8] reads 0, and nothing more is built. It
   is a row of signoff/pending (`overflow_flag`).
 - The kit's extra DRC rules are left out of the sign-off runs, as a release of over 10,000 cells leaves
-  them out, and run on their own (`signoff run signoff/lpc_extra_rules.toml --only drc`, with
-  `-D variant=a1` for A1). On the release databases of both revisions the main decks and five of the six
-  extra decks, the front-end deck among them (3 h 43 min), found no marker. The kit's latch-up deck
-  (LU.c, LU.c1) runs flat on one core. It had not finished after five hours on either revision
-  (runs/release_1_0_1.rst), nor after 5 h 30 min on A0 alone, where the front-end deck again found no
-  marker (runs/latchup_r11.rst). The command therefore cannot serve this die within a session, which the
-  row `lpc_extra_rules:drc` of signoff/pending records, and the project's deck of the two rules
-  (signoff/lpc_latchup.drc) stands in through `[decks] own` of signoff/lpc.toml and signoff/lpc_b0.toml.
-  The kit's extra rules have not been run on B0. The project's deck has run only standalone (`make
-  latchup`): a first run of it inside B0's sign-off (`--only drc`) was stopped unfinished after 20 minutes
-  at the landing of this work, so its time and items inside the sign-off run are not yet seen.
-  The density rules are not run, since the block carries no metal fill.
+  them out, and run on their own (`signoff run signoff/lpc_extra_rules.toml --only drc -j 4`, with
+  `-D variant=a1` for A1, and `-D flow=` a folder holding B0's results for B0). On the release databases
+  of A0 and A1 the main decks and five of the six extra decks, the front-end deck among them (3 h 43 min),
+  found no marker. On B0's the main decks and four extra decks found no marker, and the front-end deck
+  had not finished after 3 h 5 min. The kit's latch-up deck (LU.c, LU.c1) runs flat on one core. It had not finished after
+  five hours on A0 and A1 (runs/release_1_0_1.rst), nor after 5 h 30 min on A0 (runs/latchup_r11.rst),
+  nor, in a second try with the same command version, after 5 h 18 min on A0 and 3 h 5 min on B0
+  (runs/release_1_1.rst). The command therefore cannot serve this die within a session, which the row
+  `lpc_extra_rules:drc` of signoff/pending records, and the project's deck of the two rules
+  (signoff/lpc_latchup.drc) stands in through `[decks] own` of signoff/lpc.toml and
+  signoff/lpc_b0.toml. In the release 1.1 run it passed inside the `drc` check of A0 and of B0 (one
+  thread, 25 to 35 minutes). The density rules are not run, since the block carries no metal fill.
 - B0's register clock skew at the slow corner is 0.976 ns against A0's 0.502 ns, because the tree
   builder balances the gated branches coarsely. B0 meets every target with it.
 - B0's own benches run under sign-off's coverage and mutants checks but not under its bench check. B0
