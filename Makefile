@@ -53,6 +53,7 @@ include scripts/a1_checks.mk
 include scripts/b0_checks.mk
 include scripts/bench_revision.mk
 include scripts/power.mk
+include scripts/picture.mk
 
 # lint of the whole RTL
 lint:
@@ -81,7 +82,3 @@ clean:
 formal:
 	mkdir -p $(BUILD)/formal
 	sby -f --prefix $(BUILD)/formal/lpc_bank formal/lpc_bank.sby prove cover
-
-# README picture of the routed layout
-picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=doc/images/lpc_layout.png
