@@ -350,9 +350,11 @@ The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, VDD and VSS 
 chip feeds them where its own TopMetal2 straps cross them. TopMetal2 is left entirely to the chip
 over the whole block, and the block's grid below it uses Metal1 rails and Metal5 straps only.
 
-The IR budget of 3% per rail is shared between the levels, because their drops add. The block keeps
-its own drop within 2%, measured from the TopMetal1 pins, and assumes that the chip's grid brings the
-supply to those pins within 1%.
+The specification allows a static IR drop of 3% per rail and shares it between the levels, because
+their drops add. The block takes 2%, measured from the TopMetal1 pins, and assumes that the chip's grid
+brings the supply to those pins within 1%. Sign-off of A0, A1 and B0 applies the 3% bar of the released
+limits. The drops that the release 1.1 sign-off measured, 0.105% on A0 and A1 and 0.066% on B0
+(release 1.1 run record), are well within the block's 2% share.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +366,7 @@ supply to those pins within 1%.
        turn with each VSS strap 6.2 um above its VDD strap, over the whole block
      - the feed points of the block's IR drop analysis
    * - a drop of at most 1% per rail from the chip's supply to the block's TopMetal1 pins
-     - the 2% share that the block is signed off with
+     - the block's 2% share of the 3% per rail
 
 Sign-off on run r11 fed the grid only at the crossings that this pitch gives (1,074 for VDD and
 1,064 for VSS) and found a static drop of 1.26 mV (0.105%) on VDD and 1.13 mV on VSS at the typical
