@@ -17,6 +17,9 @@ CLUTTER_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 BANKS = 4
 MACRO_GAP = 50.0
 MIN_MACRO_GAP = 40.0
+# compact outline: clearance east of the bank rows, and the strips beside a flat clutter store
+EAST_CLEARANCE = 15.0
+MIN_STRIP = 200.0
 
 # keep-out for the chip's process and temperature monitor, at the south-west corner of the die
 KEEPOUT = 150.0
@@ -36,6 +39,44 @@ def snap(value, step, origin=0.0):
 
 def snap_up(value, step, origin=0.0):
     return origin + math.ceil((value - origin) / step - 1e-9) * step
+
+
+def lef_size(path, macro):
+    """SIZE of a macro in a LEF file, in um."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"MACRO\s+" + re.escape(macro) + r"\b.*?\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if match is None:
+        sys.exit(f"floorplan: no SIZE of {macro} in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def rows_end(core_x0, bank_width):
+    """East end of the bank rows, which start past the keep-out and a macro gap."""
+    row_x0 = snap_up(KEEPOUT + MACRO_GAP, SITE_WIDTH, core_x0)
+    pitch = snap_up(bank_width + MACRO_GAP, SITE_WIDTH)
+    return row_x0 + (BANKS - 1) * pitch + bank_width
+
+
+def compact_width(bank_lef, clutter_lef):
+    """Smallest die width on a 10 um step whose core holds the bank rows and a flat clutter store.
+
+    The core's east edge keeps EAST_CLEARANCE from the rows' end, and the channel between the rows
+    keeps MIN_STRIP above and below the clutter store lying flat in it.
+    """
+    bank_width, bank_height = lef_size(bank_lef, BANK_MACRO)
+    clutter_width, clutter_height = lef_size(clutter_lef, CLUTTER_MACRO)
+    flat_height = min(clutter_width, clutter_height)
+    width = math.ceil((rows_end(CORE_MARGIN, bank_width) + EAST_CLEARANCE + CORE_MARGIN) / 10.0) * 10.0
+    while True:
+        die, core = outline(width)
+        if core[2] - rows_end(core[0], bank_width) >= EAST_CLEARANCE:
+            break
+        width += 10.0
+    channel = core[3] - core[1] - 2 * bank_height
+    if channel - flat_height < 2 * MIN_STRIP:
+        sys.exit(f"floorplan: a channel of {channel:.2f} um leaves under {MIN_STRIP} um beside the flat clutter store")
+    return width
 
 
 def outline(die_width):
@@ -136,7 +177,7 @@ def tcl_list(names):
     return "{" + " ".join("{" + n + "}" for n in names) + "}"
 
 
-def plan(block):
+def plan(block, clutter_facing="left"):
     """The floorplan as a list of Tcl commands."""
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -171,10 +212,11 @@ def plan(block):
     if min(x1 - x0 for x0, x1 in gaps) < MIN_MACRO_GAP:
         sys.exit("floorplan: macro gap below the minimum")
 
-    # Clutter store at the east end of the channel, pins facing west to the dump stage.
+    # Clutter store at the east end of the channel. Turned, its pins face west to the dump stage.
+    # On the compact outline it lies flat between the rows with its pins facing south.
     clutter = single_macro(block, CLUTTER_MACRO)
     clutter_master = clutter.getMaster()
-    clutter_orient = orientation_for(pin_edge(clutter_master), "left")
+    clutter_orient = orientation_for(pin_edge(clutter_master), clutter_facing)
     turned = clutter_orient in ("R90", "R270")
     clutter_width = (clutter_master.getHeight() if turned else clutter_master.getWidth()) / dbu
     clutter_height = (clutter_master.getWidth() if turned else clutter_master.getHeight()) / dbu
@@ -182,7 +224,9 @@ def plan(block):
     channel_y1 = north_y
     clutter_x = snap(core_x1 - clutter_width, SITE_WIDTH, core_x0)
     clutter_y = snap((channel_y0 + channel_y1 - clutter_height) / 2, ROW_HEIGHT, core_y0)
-    if clutter_x - columns[-1][1] < MIN_MACRO_GAP or clutter_y - channel_y0 < MIN_MACRO_GAP:
+    beside_rows = clutter_x - columns[-1][1] >= MIN_MACRO_GAP
+    between_rows = min(clutter_y - channel_y0, channel_y1 - clutter_y - clutter_height) >= MIN_MACRO_GAP
+    if not (beside_rows or between_rows) or clutter_y - channel_y0 < MIN_MACRO_GAP:
         sys.exit("floorplan: the clutter store does not fit at the east end of the channel")
     lines.append("")
     lines.append("# clutter store")
@@ -248,14 +292,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
     size = sub.add_parser("outline", help="print DIE_AREA and CORE_AREA in um")
-    size.add_argument("--die-width", type=float, required=True)
+    width = size.add_mutually_exclusive_group(required=True)
+    width.add_argument("--die-width", type=float)
+    width.add_argument("--rows", nargs=2, metavar=("BANK_LEF", "CLUTTER_LEF"),
+                       help="the smallest die that holds the bank rows and a flat clutter store")
     place = sub.add_parser("place", help="write the floorplan commands for a database (under openroad -python)")
     place.add_argument("--odb", required=True)
     place.add_argument("--out", required=True)
+    place.add_argument("--clutter-facing", choices=["left", "bottom"], default="left",
+                       help="the edge that the clutter store's pins face")
     args = parser.parse_args()
 
     if args.command == "outline":
-        die, core = outline(args.die_width)
+        width = args.die_width
+        if args.rows:
+            width = compact_width(*args.rows)
+        die, core = outline(width)
         print(" ".join(f"{v:.3f}" for v in die + core))
         return
 
@@ -265,7 +317,7 @@ def main():
     block = db.getChip().getBlock()
     with open(args.out, "w") as out:
         out.write(f"# floorplan of {block.getName()}, written by floorplan.py\n\n")
-        out.write("\n".join(plan(block)) + "\n")
+        out.write("\n".join(plan(block, args.clutter_facing)) + "\n")
 
 
 if __name__ == "__main__":

@@ -13,13 +13,13 @@ FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_CONFIG ?= $(abspath $(FLOW_DIR)/config.mk)
 
 # A stepping runs these stages with its own settings file (which includes config.mk), constraints,
-# a folder of scripts that take the place of or add to the flow's own, and other files that its
+# folders of scripts that take the place of or add to the flow's own, and other files that its
 # floorplan reads. Its fingerprints read them as well. All are empty or the flow's own for A0.
 FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 FLOW_SDC ?= $(FLOW_DIR)/constraints/lpc_func.sdc
 FLOW_STEP_DIR ?=
 FLOW_FLOORPLAN_FILES ?=
-step_scripts = $(if $(FLOW_STEP_DIR),$(wildcard $(addprefix $(FLOW_STEP_DIR)/,$(1))))
+step_scripts = $(foreach dir,$(FLOW_STEP_DIR),$(wildcard $(addprefix $(dir)/,$(1))))
 
 ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES)

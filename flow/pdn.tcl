@@ -34,5 +34,14 @@ add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
 # The clutter store is turned, so its Metal4 stripes run east-west under the TopMetal1 straps.
+# Lying flat (LPC_CLUTTER_FACING bottom) its stripes run north-south beside them, and it gets Metal5
+# straps like the banks'. The offset puts two straps of each net over its VDD! band (38.8 um at the
+# pin edge, the macro's south side).
 define_pdn_grid -name clutter -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -grid_over_boundary
-add_pdn_connect -grid clutter -layers {Metal4 TopMetal1}
+if {[info exists ::env(LPC_CLUTTER_FACING)] && $::env(LPC_CLUTTER_FACING) eq "bottom"} {
+  add_pdn_stripe -grid clutter -layer Metal5 -width 2.0 -spacing 2.0 -pitch 30.0 -offset 1.0
+  add_pdn_connect -grid clutter -layers {Metal4 Metal5}
+  add_pdn_connect -grid clutter -layers {Metal5 TopMetal1}
+} else {
+  add_pdn_connect -grid clutter -layers {Metal4 TopMetal1}
+}

@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # outline and utilization
 ASPECT = (1.98, 2.02)
 # The outline gives 52% once the tree and repair are in, so a placed design sits a few points lower.
-UTILIZATION_PCT = (47.0, 53.0)
+# The compact outline of C0 gives about 63%.
+UTILIZATION_PCT = {"full": (47.0, 53.0), "compact": (58.0, 64.0)}
 
 # keep-out at the south-west corner of the die
 KEEPOUT_UM = 150.0
@@ -117,7 +118,7 @@ def config_value(name):
     return found[-1] if found else None
 
 
-def check_outline(block, report):
+def check_outline(block, report, outline):
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -128,11 +129,12 @@ def check_outline(block, report):
                 for i in block.getInsts() if is_logic(i) or i.getMaster().isBlock())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * um(block, um(block, cells)) / core_area
-    report.check("utilization", UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
-                 f"{utilization:.1f}% of the core (cells and macros), target band {UTILIZATION_PCT}")
+    band = UTILIZATION_PCT[outline]
+    report.check("utilization", band[0] <= utilization <= band[1],
+                 f"{utilization:.1f}% of the core (cells and macros), target band {band}")
 
 
-def check_keepout(block, report):
+def check_keepout(block, report, outline):
     die = box_um(block, block.getDieArea())
     keepout = (die[0], die[1], die[0] + KEEPOUT_UM, die[1] + KEEPOUT_UM)
     inside = [i.getName() for i in block.getInsts() if i.isPlaced() and overlaps(box_um(block, i.getBBox()), keepout)]
@@ -178,7 +180,7 @@ def bank_macros(block):
     return found
 
 
-def check_macros(block, report):
+def check_macros(block, report, outline):
     core = box_um(block, block.getCoreArea())
     die = box_um(block, block.getDieArea())
     macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
@@ -233,8 +235,15 @@ def check_macros(block, report):
     channel = (box_um(block, banks[(0, "imag")].getBBox())[3], box_um(block, banks[(0, "real")].getBBox())[1])
     east_end = max(box_um(block, inst.getBBox())[2] for inst in banks.values())
     edge = signal_edge(block, clutter[0])
-    ok = edge == "west" and box[0] >= east_end and channel[0] <= box[1] and box[3] <= channel[1]
-    report.check("clutter store", ok, f"pins {edge}, at {box[0]:.1f} {box[1]:.1f} um, channel {channel}")
+    inside = channel[0] + MIN_GAP_UM <= box[1] and box[3] <= channel[1] - MIN_GAP_UM
+    if outline == "compact":
+        # flat at the east end of the channel, pins south, about centred between the rows
+        strips = (box[1] - channel[0], channel[1] - box[3])
+        ok = edge == "south" and inside and box[2] > east_end and abs(strips[0] - strips[1]) < 2 * 3.78
+    else:
+        ok = edge == "west" and inside and box[0] >= east_end
+    report.check("clutter store", ok, f"pins {edge}, at {box[0]:.1f} {box[1]:.1f} to {box[2]:.1f} {box[3]:.1f} um, "
+                 f"channel {channel[0]:.1f} to {channel[1]:.1f}")
 
 
 def pin_side(block, bterm):
@@ -245,13 +254,15 @@ def pin_side(block, bterm):
     return side, pin
 
 
-def check_pins(block, report):
+def check_pins(block, report, outline):
     banks = bank_macros(block)
     north = sorted(box_um(block, inst.getBBox()) for (b, part), inst in banks.items() if part == "real")
     if len(north) != BANKS:
         report.check("pin sides", False, "the north row is incomplete, so the gaps are unknown")
         return
     gaps = [(north[b][2], north[b + 1][0]) for b in range(BANKS - 1)]
+    channel = (box_um(block, banks[(0, "imag")].getBBox())[3], north[0][1])
+    clutter = [box_um(block, i.getBBox()) for i in block.getInsts() if i.getMaster().getName() == CLUTTER_MACRO]
     problems = []
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -266,6 +277,10 @@ def check_pins(block, report):
             ok = side == "west"
         elif name.startswith("m_dump_"):
             ok = side == "east"
+            if outline == "compact":
+                # within the channel's height, and none in front of the flat clutter store
+                y = (pin[1] + pin[3]) / 2
+                ok = ok and channel[0] <= y <= channel[1] and not any(c[1] <= y <= c[3] for c in clutter)
         elif name.startswith("s_axil_"):
             ok = side == "north" and x < north[0][0]
         elif name == "clk":
@@ -304,7 +319,7 @@ def follow(net, seen):
     return found
 
 
-def check_chains(block, report):
+def check_chains(block, report, outline):
     flops = [i for i in block.getInsts() if is_flop(i)]
     plain = [i.getName() for i in flops if scan_in_pin(i.getMaster()) is None]
     report.check("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
@@ -351,7 +366,7 @@ def clock_only(inst):
     return bool(nets) and all(net.getSigType() == "CLOCK" for net in nets)
 
 
-def check_spares(block, report):
+def check_spares(block, report, outline):
     cells = [i for i in block.getInsts() if is_logic(i)]
     spares = [i for i in cells if i.getName().startswith(SPARE_PREFIX)]
     area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in cells)
@@ -391,7 +406,7 @@ def check_spares(block, report):
     report.check("spare inputs tied", spares and not untied, f"{len(untied)} open inputs {untied[:3]}")
 
 
-def check_layers(block, report):
+def check_layers(block, report, outline):
     top = config_value("MAX_ROUTING_LAYER")
     bottom = config_value("MIN_ROUTING_LAYER")
     report.check("routing layer settings", top == TOP_SIGNAL_LAYER and bottom in SIGNAL_LAYERS,
@@ -422,7 +437,7 @@ def check_layers(block, report):
     report.check("supply pins", all(layers == [SUPPLY_PIN_LAYER] for layers in supply.values()), f"{supply}")
 
 
-def check_supplies(block, report):
+def check_supplies(block, report, outline):
     open_pins = []
     for inst in block.getInsts():
         for iterm in inst.getITerms():
@@ -440,6 +455,8 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
+    parser.add_argument("--outline", choices=["full", "compact"], default="full",
+                        help="A0's outline (A0, A1, B0) or C0's compact one")
     args = parser.parse_args()
 
     block = load(args)
@@ -447,7 +464,7 @@ def main():
     for check in (check_outline, check_keepout, check_macros, check_pins, check_chains, check_spares,
                   check_layers, check_supplies):
         try:
-            check(block, report)
+            check(block, report, args.outline)
         except Exception as error:  # a check that cannot run fails
             report.check(check.__name__, False, f"could not run: {error!r}")
     if report.failed:

@@ -247,10 +247,15 @@ size_clock_drivers 1
 # A0 placed one every 200 um. B0's trunk has a buffer every 200 um instead of 100 and no dummy
 # loads, so it is shallower and has fewer early buffers near the west and east SRAMs, and a chain
 # at that pitch (0.137 ns a buffer at the slow corner) could not reach u_bank0/u_imag_sram in time.
+# C0's registers sit nearer the root, and from there a chain of 300 um stages cannot reach the
+# south-east SRAM in time, so C0 strings its chains at LPC_SRAM_CHAIN_SPACING (um) instead.
 set advance 0.8
 set target [expr {[mean_clock_arrival clk slow] - $advance}]
 set step 0.1
 set spacing 300.0
+if {[info exists ::env(LPC_SRAM_CHAIN_SPACING)]} {
+  set spacing $::env(LPC_SRAM_CHAIN_SPACING)
+}
 set delay_cell sg13g2_buf_8
 
 set taps {}

@@ -1,0 +1,25 @@
+# OpenROAD-flow-scripts settings for derivative C0, where they differ from B0's
+
+LPC_C0_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LPC_C0_FLOW)/../b0/config.mk
+
+# floorplan
+# The die is the smallest 2:1 outline that holds A0's bank rows with the clutter store lying flat at
+# the east end of the channel between them (3,120 x 1,560 um). The pins keep A0's map, re-spaced to
+# the shorter west and east edges by the C0 floorplan script.
+LPC_OUTLINE := $(shell python3 $(LPC_FLOW)/floorplan.py outline \
+  --rows $(LPC_SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(LPC_SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
+export LPC_CLUTTER_FACING = bottom
+export POST_FLOORPLAN_TCL = $(LPC_C0_FLOW)/floorplan.tcl
+export LPC_PIN_A0 = $(LPC_ROOT)/views/a0/lpc.lef
+
+# placement
+# The dump stage is split by rail around the flat clutter store.
+export PRE_GLOBAL_PLACE_TCL = $(LPC_C0_FLOW)/place_split.tcl
+export POST_GLOBAL_PLACE_TCL = $(LPC_C0_FLOW)/place_free.tcl
+
+# clock tree
+# The registers' mean clock arrival is 2.51 ns at the slow corner against B0's deeper tree, and the
+# SRAM clock advance of 0.8 ns then leaves the south-east bank 0.13 ns short with chain buffers every
+# 300 um (buf_8, 0.196 ns a stage). With one every 450 um every SRAM gets its advance.
+export LPC_SRAM_CHAIN_SPACING = 450
