@@ -13,15 +13,16 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
 
-.PHONY: picture all test ci-signoff ci-signoff-b0 ci-floorplan ci-early signoff model formal xcheck model-test lint clean
+.PHONY: picture all test ci-signoff ci-signoff-b0 ci-floorplan ci-early ci-floorplan-c0 ci-early-c0 signoff model formal xcheck model-test lint clean
 
 all: test
 
 PLACED := build/flow/results/ihp-sg13g2/lpc/base/3_place.odb
 
-# landing check: RTL, bench, coverage and mutants of A0 and B0, then the flow through placement and its early sign-off
+# landing check: RTL, bench, coverage and mutants of A0 and B0, then the flows of A0 and C0 through placement and
+# their early sign-off
 test: lint xcheck model-test bench-revision ci-signoff b0-lint b0-xcheck ci-signoff-b0 pins-case place ci-floorplan \
-	ci-early kept-tie-case
+	ci-early kept-tie-case c0-pins-case c0-place ci-floorplan-c0 ci-early-c0
 
 ci-signoff:
 	signoff run signoff/lpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -35,6 +36,15 @@ ci-floorplan: place
 ci-early: place
 	signoff run signoff/lpc.toml --early $(PLACED) --out $(BUILD)/signoff_early
 
+# derivative C0 through placement, on its compact outline
+C0_PLACED := build/c0/flow/results/ihp-sg13g2/lpc/base/3_place.odb
+
+ci-floorplan-c0: c0-place
+	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(C0_PLACED) --outline compact
+
+ci-early-c0: c0-place
+	signoff run signoff/lpc_c0.toml --early $(C0_PLACED) --out $(BUILD)/signoff_early_c0
+
 include flow/libraries.mk
 include model/model.mk
 include flow/flow.mk
@@ -45,12 +55,14 @@ include eco/a1.mk
 include eco/b0.mk
 include flow/a1.mk
 include flow/b0/b0.mk
+include flow/c0/c0.mk
 include scripts/localize.mk
 include scripts/views.mk
 include scripts/xor.mk
 include scripts/latchup.mk
 include scripts/a1_checks.mk
 include scripts/b0_checks.mk
+include scripts/c0_pins.mk
 include scripts/bench_revision.mk
 include scripts/power.mk
 include scripts/picture.mk
