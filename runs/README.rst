@@ -31,6 +31,6 @@ Records: `r01 <r01_trial_placement.rst>`_, `r02 <r02_first_route.rst>`_, `r03 <r
 `r04 <r04_dr_timing.rst>`_, `r05 <r05_clock_advance.rst>`_, `r06 <r06_freeze.rst>`_, `r07 <r07_a1_budget.rst>`_,
 `r08 to r11 <r08_a1_fanout.rst>`_, `r11 base and A1 <r11_a0_base.rst>`_, `r11 timing scripts on sign-off's libraries
 <r11_timing_libraries.rst>`_, `release 1.0.1 <release_1_0_1.rst>`_, `release 1.1 <release_1_1.rst>`_, `B0's tree on A0 <b0_tree_a0.rst>`_,
-`b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_. Other records: `A1 respin trial on r06
+`b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_, `B0 second mutant draw <b0_mutants_seed2.rst>`_. Other records: `A1 respin trial on r06
 <a1_respin_r06.rst>`_, `XOR trials <xor_r06.rst>`_, `localization <localize_r06.rst>`_. The figures of the
 last whole sign-off run are in ``signoff.csv``, written by ``signoff run --record``.

@@ -65,10 +65,17 @@ The run table and records are in [runs/](runs/README.rst).
   least four slots apart and a dump reads each cell once, from one slot after the marker pair's last update.
 - B0 has a third survivor in sign-off's draw, which still meets both bars: `carry_save_valid` held at 1 in
   reset, which only reloads the held product after a reset. The held-product checker fails on it in
-  simulation, but sign-off's flat mutant netlist holds no bound checker. A second draw (`--seed 2`) found
-  25 of 30 on B0. Four survivors sit behind the overflow tie or in the bank's forwarding compare, where no
-  port test reaches, one reloads the product on every group (only the checker catches it), and the
-  sequencer's idle walk was detected by no run and not analysed further.
+  simulation, but sign-off's flat mutant netlist holds no bound checker. Another draw (`--seed 2`) catches
+  25 of 30 mutants and 17 of 20 control mutants, and none of its eight survivors can change a port
+  (runs/b0_mutants_seed2.rst). Four touch only the overflow detection, its clear or the read gate behind
+  the kept tie. The reload of the product on every group forms the same product in the same cycle, so
+  only the held-product checker sees it. The sequencer's idle walk steps its registers once after a
+  pair's last operation and so moves only the address of an invalid operation, and the ingress that
+  judges its slots before `dump_busy` is seen finds them empty or holding a lone remote start beat. The
+  bank's forwarding compare with address bit 4 held at 1 needs two operations in adjacent cycles on one
+  cell of an even lag, or on lags 2i+1 and 2i of one type and gate, which the top level never issues, and
+  the bank proof fails on it at its ninth step. The idle walk and the ingress reasons rest on reasoning
+  and port-level simulation, since sign-off's proof stopped at its conflict limit on both.
 - The IR feed points assume the chip's TopMetal2 crossings at a 75.6 um pitch, to be confirmed by the
   chip team.
 - Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats. With sources that
