@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
 They worked concrete cases through it (ordinary operation, limits, errors and mode changes, and the
 budgets) and reported the faults that they could show, DR1 to DR13. A second reading of the plan
 against the hand-off sheet, with nothing run, gave five more cases, DR14 to DR18. The plan for stepping B0 was reviewed in the same way, which gave
-DR19 to DR23. Every fix below is in the Olivaceous-LPC
+DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR27. Every fix below is in the Olivaceous-LPC
 specification. Bench runs are named as in its section Verification, and layout items are covered by
 run records in ``runs/``.
 
@@ -219,3 +219,40 @@ run records in ``runs/``.
        the sticky bit and the tie.
      - own check ``b0-tie`` (scripts/check_kept_tie.py) on B0's routed database, shown failing on an
        open read leg by ``make kept-tie-case``
+   * - DR24
+     - The released limits hold 52% through a die-area floor of 5,990,000 um2. C0's first limits had
+       only a ceiling, so nothing fixed its outline, and under that ceiling utilization cannot fall
+       below 62.4%.
+     - high
+     - C0's outline is its own target, a die area of 4,800,000 to 4,950,000 um2 at 2:1 (about 63%
+       utilization), derived in flow/floorplan.py from the bank rows. A0's 52% stays the target of A0,
+       A1 and B0.
+     - the ``die_area_um2`` and ``die_aspect`` goals of C0's sign-off, and the utilization of the
+       floorplan check (``--outline compact``) in CI and in C0's own checks
+   * - DR25
+     - The grid joins the turned clutter store from Metal4 to TopMetal1 where they cross. Flat, its
+       Metal4 stripes (2.81 um at an 11.24 um pitch) run north-south beside the TopMetal1 straps, so
+       only chance overlaps connect it, and four of its VDD! stripes get none.
+     - high
+     - The flat clutter store gets Metal5 straps across its Metal4 stripes, joined to Metal4 and
+       TopMetal1, with two straps of each net over the VDD! band at its pin edge (flow/pdn.tcl under
+       ``LPC_CLUTTER_FACING bottom``).
+     - the grid and ``ir`` checks of C0's sign-off, and the via count per stripe in C0's run record
+   * - DR26
+     - With the dump stage in the south strip, every net of the 131 dump pins north of the flat clutter
+       store goes west past it, up 336 um and east again, about 200 mm of wire with TREADY's path
+       among it, and the south strip's west mouth carries about 450 nets.
+     - medium
+     - The dump stage is split by rail: the real output registers, TLAST, TVALID and the dump clock
+       gate beside the north pin group, the imaginary output registers and the clutter read register
+       beside the south group (flow/c0/place_split.tcl). The route over the macro is not counted.
+     - C0's congestion at placement and global route at the east end, and sign-off timing of TREADY
+       and the dump outputs
+   * - DR27
+     - The specification gives the block 2% of the 3% per rail, because the drops of the block's and
+       the chip's grids add, but the released limits lock 3%. A grid at 2.5% would pass while the chip
+       sees 3.5%.
+     - low
+     - C0's limits lock ``ir_drop_pct = 2.0``. The released limits keep 3%, and the integration notes
+       say which bar sign-off applied and that A0's and B0's drops are within the 2% share.
+     - the ``ir`` check of C0's sign-off at 2%

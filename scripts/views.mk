@@ -7,6 +7,7 @@ VIEWS_BUILD ?= build/views
 VIEWS_A0_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/eco
 VIEWS_A1_SOURCE ?= build/flow/results/ihp-sg13g2/lpc/a1
 VIEWS_B0_SOURCE ?= build/b0/flow/results/ihp-sg13g2/lpc/eco
+VIEWS_C0_SOURCE ?= build/c0/flow/results/ihp-sg13g2/lpc/eco
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS := slow fast typ
 VIEWS_MODES := func shift
@@ -15,9 +16,10 @@ VIEWS_ARC_PORT := m_dump_tdata[0]
 # flow or ECO results that they are made from.
 VIEWS_MAKE = $(MAKE) --no-print-directory -f scripts/views.mk
 
-.PHONY: views views-a0 views-a1 views-b0 views-revision views-update-a0 views-update-a1 views-update-b0 views-pins
+.PHONY: views views-a0 views-a1 views-b0 views-c0 views-revision views-update-a0 views-update-a1 views-update-b0 \
+  views-update-c0 views-pins
 
-views: views-a0 views-a1 views-b0
+views: views-a0 views-a1 views-b0 views-c0
 
 views-a0:
 	@$(VIEWS_MAKE) views-revision VIEWS_REVISION=a0 VIEWS_SOURCE=$(VIEWS_A0_SOURCE)
@@ -29,8 +31,12 @@ views-b0:
 	@$(VIEWS_MAKE) views-revision VIEWS_REVISION=b0 VIEWS_SOURCE=$(VIEWS_B0_SOURCE) \
 	  VIEWS_FUNC_SDC=flow/constraints/lpc_b0_func.sdc
 
+views-c0:
+	@$(VIEWS_MAKE) views-revision VIEWS_REVISION=c0 VIEWS_SOURCE=$(VIEWS_C0_SOURCE) \
+	  VIEWS_FUNC_SDC=flow/constraints/lpc_b0_func.sdc
+
 # built LEF and Liberty into views/, for committing
-views-update-a0 views-update-a1 views-update-b0: views-update-%: views-%
+views-update-a0 views-update-a1 views-update-b0 views-update-c0: views-update-%: views-%
 	mkdir -p views/$*
 	cp $(VIEWS_BUILD)/$*/lpc.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/$*/lpc_func_%.lib) views/$*/
 
