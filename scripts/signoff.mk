@@ -9,24 +9,43 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: signoff ir-sources own-checks own-copy $(addprefix own-,$(filter-out a1-%,$(OWN_STEPS)))
 
 # whole run from a clean checkout, every revision
-# SIGNOFF_ARGS passes options to the command, such as --record or --release.
-# The flow, its ECO stage and the A1 respin must finish before anything is judged, since every
+# SIGNOFF_ARGS passes options to the command, such as --record or --release. SIGNOFF_REVISIONS names
+# the revisions to build and judge, so that a run too long for one sitting can be split in two. A1 is
+# a respin of A0's database and its own checks compare the two, so A0 and A1 go together.
+# The flows, their ECO stages and the A1 respin must finish before anything is judged, since every
 # later step reads their databases.
+SIGNOFF_REVISIONS ?= a0 a1 b0 c0
+signoff_has = $(filter $(1),$(SIGNOFF_REVISIONS))
+
 signoff:
+	@test "$(filter-out a0 a1 b0 c0,$(SIGNOFF_REVISIONS))" = "" -a -n "$(strip $(SIGNOFF_REVISIONS))" \
+	  || { echo "SIGNOFF FAIL: SIGNOFF_REVISIONS must name revisions of a0 a1 b0 c0"; exit 1; }
+	@test "$(words $(call signoff_has,a0 a1))" != 1 \
+	  || { echo "SIGNOFF FAIL: A0 and A1 are built and judged together"; exit 1; }
+ifneq ($(call signoff_has,a0),)
 	@$(OWN_MAKE) final || { echo "SIGNOFF FAIL: the flow stopped"; exit 1; }
 	@$(OWN_MAKE) eco || { echo "SIGNOFF FAIL: the ECO stage stopped"; exit 1; }
 	@$(OWN_MAKE) ir-sources || { echo "SIGNOFF FAIL: no IR feed points"; exit 1; }
 	@$(OWN_MAKE) a1-synth a1 || { echo "SIGNOFF FAIL: the A1 respin stopped"; exit 1; }
+endif
+ifneq ($(call signoff_has,b0),)
 	@$(OWN_MAKE) b0-eco || { echo "SIGNOFF FAIL: the B0 flow stopped"; exit 1; }
-	@$(OWN_MAKE) views || { echo "SIGNOFF FAIL: the hand-off views were not built"; exit 1; }
+endif
+ifneq ($(call signoff_has,c0),)
+	@$(OWN_MAKE) c0-eco || { echo "SIGNOFF FAIL: the C0 flow stopped"; exit 1; }
+	@$(OWN_MAKE) c0-ir-sources || { echo "SIGNOFF FAIL: no IR feed points of C0"; exit 1; }
+endif
+	@$(OWN_MAKE) $(addprefix views-,$(SIGNOFF_REVISIONS)) || { echo "SIGNOFF FAIL: the hand-off views were not built"; exit 1; }
 	@failed=""; \
-	signoff run signoff/lpc.toml --out build/signoff/lpc $(SIGNOFF_ARGS) || failed="$$failed signoff-A0"; \
-	signoff run signoff/lpc_a1.toml --out build/signoff/lpc_a1 $(SIGNOFF_ARGS) || failed="$$failed signoff-A1"; \
-	signoff run signoff/lpc_b0.toml --out build/signoff/lpc_b0 $(SIGNOFF_ARGS) || failed="$$failed signoff-B0"; \
-	$(OWN_MAKE) own-checks || failed="$$failed own-checks"; \
-	$(OWN_MAKE) b0-own-checks || failed="$$failed b0-own-checks"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  name=lpc_$$revision; test $$revision = a0 && name=lpc; \
+	  signoff run signoff/$$name.toml --out build/signoff/$$name $(SIGNOFF_ARGS) || failed="$$failed signoff-$$revision"; \
+	done; \
+	if [ -n "$(call signoff_has,a0)" ]; then $(OWN_MAKE) own-checks || failed="$$failed own-checks"; fi; \
+	if [ -n "$(call signoff_has,b0)" ]; then $(OWN_MAKE) b0-own-checks || failed="$$failed b0-own-checks"; fi; \
+	if [ -n "$(call signoff_has,c0)" ]; then $(OWN_MAKE) c0-own-checks || failed="$$failed c0-own-checks"; fi; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF PASS: signoff of A0, A1 and B0, and own checks"
+	echo "SIGNOFF PASS: signoff of $(SIGNOFF_REVISIONS), and own checks"
 
 # IR feed points from the routed grid
 # The file is committed, so a change of the outline or the grid shows as a difference here.
