@@ -64,6 +64,7 @@ include scripts/a1_checks.mk
 include scripts/b0_checks.mk
 include scripts/c0_pins.mk
 include scripts/c0_checks.mk
+include scripts/clock_branches.mk
 include scripts/bench_revision.mk
 include scripts/power.mk
 include scripts/picture.mk

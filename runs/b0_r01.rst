@@ -95,10 +95,50 @@ Clock tree
 The own check ``b0-clock-slow`` on B0's extraction gives the register insertion delay at the slow
 corner as 2.082 to 3.058 ns (mean 2.577 ns) and the SRAM clock pins at a mean of 1.784 ns, which is an
 advance of 0.793 ns. A0's tree spans 2.131 to 2.633 ns. B0's register skew of 0.976 ns is about twice
-A0's 0.502 ns, because the tree builder balances the gated branches against the free-running ones
-coarsely. Setup, hold and the port budgets still pass at sign-off, and the hold ECO needed fewer
-cells than A0's, but the skew is worth a look in the next run. The worst clock-pin slew is 0.179 ns at
-the slow corner, and sign-off's typical-corner bar of 0.15 ns passes.
+A0's 0.502 ns. Setup, hold and the port budgets still pass at sign-off, and the hold ECO needed fewer
+cells than A0's. The worst clock-pin slew is 0.179 ns at the slow corner, and sign-off's
+typical-corner bar of 0.15 ns passes.
+
+Register skew
+-------------
+
+The branch report (``make b0-tree-branches``, scripts/clock_branches.tcl) times every register by the
+clock gate above it, on the tree's placement estimate and on the routed database before the ECO with
+its extraction (``BRANCH_ODB_b0=.../base/6_final.odb BRANCH_SPEF=.../eco/eco/source``), from a rebuild
+of B0 at commit 101ad6a whose ECO ends at the figures above. At the slow corner, in ns:
+
+.. csv-table::
+   :header: branch, flops, "gate input, estimate", "gate input, routed", gate delay, "mean, estimate", "mean, routed", "routed, against ungated"
+
+   u_bank3 pipeline, 439, 1.588, 1.237, 0.170, 2.802, 2.335, -0.210
+   u_dump dump, 636, 1.349, 0.998, 0.173, 2.793, 2.349, -0.196
+   u_bank3 dump, 64, 1.957, 1.579, 0.180, 2.855, 2.405, -0.140
+   u_regs code, 512, 2.010, 1.618, 0.164, 2.855, 2.485, -0.060
+   u_bank2 pipeline, 439, 1.803, 1.517, 0.196, 2.878, 2.518, -0.027
+   ungated (clk), 840, , , , 2.852, 2.545, 0
+   u_history, 1024, 1.869, 1.703, 0.179, 2.777, 2.620, +0.075
+   u_bank1 pipeline, 439, 1.959, 1.827, 0.169, 2.954, 2.786, +0.241
+   u_decode product, 128, 2.196, 2.065, 0.171, 3.008, 2.832, +0.287
+   u_bank0 dump, 64, 2.314, 2.185, 0.169, 3.126, 2.962, +0.417
+   "all 5,526 registers", , , , , "2.517 to 3.256", "2.075 to 3.053", "skew 0.979"
+
+Nine smaller branches lie between these. The gates themselves take 0.16 to 0.21 ns (0.38 ns for the
+register-interface gate) and do not set the skew. The tree builder gives each gated net a tree of its
+own (2 to 12 buffers deep) and treats the gate's clock pin as a sink of the tree above it, and on its
+estimate it brought the branch means to within 0.35 ns of each other, with the deep west and east
+branches fed early (gate input 1.35 to 1.6 ns against 2.2 to 2.3 ns near the root). Routing then made
+the tree 0.13 to 0.45 ns faster than that estimate, and most where the trunk to the gate is long: the
+platform's clock wire (2.49 kohm and 0.145 pF per mm) has about twice the resistance that extraction
+gives B0's long tree nets, so the branches on long trunks (u_bank3, u_dump, u_regs) were built for
+delay that routing removed, and came out 0.2 ns early, while the short ones near the root (u_bank0 dump,
+u_decode, the ingress slots) came out 0.2 to 0.4 ns late. The branch means spread 0.63 ns after routing.
+Inside a branch the last stage adds 0.11 to 0.29 ns, because cts.tcl sizes each leaf driver for its
+clock-pin slew alone, and the arrival at the leaf inputs spreads by up to 0.3 ns in the ungated tree.
+
+B0 stays as released. C0 balances its leaves after the tree on an estimate with clock wires at the
+resistance of Metal4 and Metal5, which put B0's branch means within 0.03 ns of their routed latency on
+average (largest differences about 0.1 ns each way, skew 0.845 ns on that estimate against 0.979 ns
+routed).
 
 Own checks
 ----------
@@ -134,4 +174,4 @@ Not run or unchecked
 
 The kit's extra DRC rules were not run on B0's GDS in this run. B0's own benches run under the
 coverage and mutants checks of sign-off, and not under its ``bench`` check. The skew above was not
-reduced.
+reduced on B0.

@@ -56,8 +56,11 @@ The run table and records are in [runs/](runs/README.rst).
   On B0 the kit's front-end extra deck has no result either. Sign-off leaves the extra rules out of a
   release of over 10,000 cells, so they run on their own. The density rules are not run, as the block
   carries no metal fill.
-- B0's register clock skew at the slow corner is 0.976 ns against A0's 0.500 ns (runs/release_1_1.rst),
-  because the tree builder balances the gated branches coarsely. B0 meets every target with it.
+- B0's register clock skew at the slow corner is 0.976 ns against A0's 0.500 ns (runs/release_1_1.rst).
+  Its gated branches come out up to 0.21 ns early and 0.42 ns late against the ungated tree, because
+  the tree's estimate weights long clock wires at about twice their routed resistance, so routing
+  speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
+  target with it and stays as released.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
 - Two mutants survive on every revision: the overflow clear, hidden by the kept tie, and the bank's double
   forwarding hit (`take_copy2_q` with an add-stage hit). The bank proof (`make formal`) fails on the
