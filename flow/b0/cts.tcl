@@ -238,6 +238,12 @@ proc size_clock_drivers {shrink} {
 
 size_clock_drivers 1
 
+# register balance
+# C0 brings every leaf to one latency here, ahead of the SRAM advance, which counts from it.
+if {[info exists ::env(LPC_CLOCK_BALANCE_TCL)]} {
+  source $::env(LPC_CLOCK_BALANCE_TCL)
+}
+
 # macro clock advance
 # The SRAM clock pins run 0.8 ns ahead of the mean register arrival at the slow corner, which
 # covers the DIN hold (1.0 to 1.2 ns) and gives the read path that much more time. Each SRAM is

@@ -23,3 +23,13 @@ export POST_GLOBAL_PLACE_TCL = $(LPC_C0_FLOW)/place_free.tcl
 # SRAM clock advance of 0.8 ns then leaves the south-east bank 0.13 ns short with chain buffers every
 # 300 um (buf_8, 0.196 ns a stage). With one every 450 um every SRAM gets its advance.
 export LPC_SRAM_CHAIN_SPACING = 450
+
+# B0 balances each gated branch on its own, so C0 brings every leaf to 0.05 ns after the mean
+# register latency once the tree is built (cts_balance.tcl). The offset lets leaves on late trunks
+# reach the target, at the cost of about 300 small delay buffers on early leaves. The balance
+# estimates clock wires at the resistance of Metal4 and Metal5 and the capacitance that extraction
+# gave B0's tree, which put B0's branches within 0.03 ns of their routed latency on average, where
+# the platform's clock wire put them 0.32 ns late.
+export LPC_CLOCK_BALANCE_TCL = $(LPC_C0_FLOW)/cts_balance.tcl
+export LPC_CLOCK_WIRE_RC = 0.7e-03 1.3e-04
+export LPC_CLOCK_BALANCE_OFFSET = 0.05
