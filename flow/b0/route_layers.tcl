@@ -5,6 +5,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Clock layers
+# C0 keeps its clock nets on the layers that its clock balance estimates them on.
+if {[info exists ::env(LPC_CLOCK_ROUTING_LAYERS)]} {
+  set_routing_layers -clock $::env(LPC_CLOCK_ROUTING_LAYERS)
+}
+
 # Repair reserve at global route
 # The densest Metal5 buses carry about 1.6 times the estimated load at the slow corner, since their
 # neighbours add coupling, and the clutter store's DIN nets showed the same for slew. The repair

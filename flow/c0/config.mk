@@ -26,10 +26,18 @@ export LPC_SRAM_CHAIN_SPACING = 450
 
 # B0 balances each gated branch on its own, so C0 brings every leaf to 0.05 ns after the mean
 # register latency once the tree is built (cts_balance.tcl). The offset lets leaves on late trunks
-# reach the target, at the cost of about 300 small delay buffers on early leaves. The balance
-# estimates clock wires at the resistance of Metal4 and Metal5 and the capacitance that extraction
-# gave B0's tree, which put B0's branches within 0.03 ns of their routed latency on average, where
-# the platform's clock wire put them 0.32 ns late.
+# reach the target, at the cost of a few hundred small delay buffers on early leaves. Without
+# clock routing layers the balance estimates clock wires at the resistance of Metal4 and Metal5
+# and the capacitance that extraction gave B0's tree, which put B0's branches within 0.03 ns of
+# their routed latency on average, where the platform's clock wire put them 0.32 ns late.
 export LPC_CLOCK_BALANCE_TCL = $(LPC_C0_FLOW)/cts_balance.tcl
 export LPC_CLOCK_WIRE_RC = 0.7e-03 1.3e-04
 export LPC_CLOCK_BALANCE_OFFSET = 0.05
+export LPC_SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# Clock nets route on Metal4 and Metal5 only (B0's route_layers.tcl reads this at global route),
+# and the balance times them on a global route with the same layers. On the placement estimate,
+# which draws the clock straight across the clutter store, a skew of 0.380 ns routed at 0.538 ns,
+# and at 0.541 ns with the clock on Metal4 and Metal5 alone.
+export LPC_CLOCK_ROUTING_LAYERS = Metal4-Metal5
+

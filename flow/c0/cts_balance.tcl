@@ -15,7 +15,27 @@ set ::balance_count 0
 # routed. The balance estimates clock wires with the extracted figures (kohm and pF per um).
 lassign $::env(LPC_CLOCK_WIRE_RC) wire_resistance wire_capacitance
 set_wire_rc -clock -resistance $wire_resistance -capacitance $wire_capacitance
-estimate_parasitics -placement
+
+# With LPC_CLOCK_ROUTING_LAYERS set, the balance times the clock on a global route instead, with
+# the clock nets on those layers. The placement estimate draws a clock net straight across the
+# clutter store, which routing must go round: a 465 um feed of bank 3's dump branch that the
+# estimate put at 0.02 ns routed at 0.13 ns and slowed the buffer after it by 0.09 ns.
+set ::balance_global_route [info exists ::env(LPC_CLOCK_ROUTING_LAYERS)]
+if {$::balance_global_route} {
+  set_routing_layers -signal $::env(LPC_SIGNAL_ROUTING_LAYERS) -clock $::env(LPC_CLOCK_ROUTING_LAYERS)
+  set_global_routing_layer_adjustment $::env(LPC_SIGNAL_ROUTING_LAYERS) 0.5
+}
+
+proc balance_estimate {} {
+  if {$::balance_global_route} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+balance_estimate
 
 proc add_balance_buffer {cell location input} {
   set block [ord::get_db_block]
@@ -87,7 +107,7 @@ proc hang_trunk_sinks {target tolerance} {
       incr moved [llength $group]
     }
   }
-  estimate_parasitics -placement
+  balance_estimate
   puts "Clock balance: $moved registers on trunk nets hung on $leaves leaf drivers"
 }
 
@@ -119,7 +139,7 @@ proc lift_second_stage_leaves {} {
       incr lifted
     }
   }
-  estimate_parasitics -placement
+  balance_estimate
   puts "Clock balance: $lifted second-stage leaf drivers moved up beside their first leaf"
 }
 
@@ -212,7 +232,7 @@ proc size_leaves_to {target tolerance} {
       incr changed
     }
   }
-  estimate_parasitics -placement
+  balance_estimate
   return $changed
 }
 
@@ -232,7 +252,7 @@ proc delay_early_leaves {target tolerance} {
     [$driver findITerm A] connect $output
     incr delayed
   }
-  estimate_parasitics -placement
+  balance_estimate
   return $delayed
 }
 
