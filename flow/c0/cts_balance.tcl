@@ -113,7 +113,9 @@ proc hang_trunk_sinks {target tolerance} {
 
 # second-stage leaves
 # B0's cts.tcl gives far registers a leaf driver of their own on the net of their first leaf, one
-# stage behind it. Such a driver is moved to the input of that leaf, beside it.
+# stage behind it. Such a driver is moved up to the input of that leaf, beside it, or where that
+# net is full, to the nearest net further up the same branch with room. A leaf that lands early
+# is delayed below.
 proc lift_second_stage_leaves {} {
   set lifted 0
   foreach net [[ord::get_db_block] getNets] {
@@ -124,8 +126,19 @@ proc lift_second_stage_leaves {} {
     if {[clock_cell_kind $driver] ne "buffer" || [llength [register_clock_iterms $net]] == 0} {
       continue
     }
-    set parent [clock_input_net $driver]
     foreach iterm [$net getITerms] {
+      set parent [clock_input_net $driver]
+      while {$parent ne "NULL" && [llength [$parent getITerms]] - 1 >= $::balance_fanout} {
+        set upstream [$parent getFirstOutput]
+        if {$upstream eq "NULL" || [clock_cell_kind [$upstream getInst]] ne "buffer"} {
+          set parent NULL
+          break
+        }
+        set parent [clock_input_net [$upstream getInst]]
+      }
+      if {$parent eq "NULL"} {
+        break
+      }
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [clock_cell_kind $inst] ne "buffer"} {
         continue
@@ -277,6 +290,14 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "Clock balance buffers: $::balance_count"
+
+set crowded {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] - 1 > $::balance_fanout} {
+    lappend crowded [$net getName]
+  }
+}
+puts "Clock balance: [llength $crowded] clock nets over the fanout limit of $::balance_fanout $crowded"
 
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
