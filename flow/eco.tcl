@@ -157,7 +157,13 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# C0's routed wires load its east end beyond what the global router allows itself, so there the
+# incremental route may end with overflow, which the detailed route below must clear.
+if {[info exists ::env(LPC_ECO_ALLOW_CONGESTION)]} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -end_incremental
+}
 detailed_route -output_drc $work/${label}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break the antenna rules again, so diodes are added and the router runs again.

@@ -41,3 +41,8 @@ export LPC_SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # and at 0.541 ns with the clock on Metal4 and Metal5 alone.
 export LPC_CLOCK_ROUTING_LAYERS = Metal4-Metal5
 
+# hold repair
+# The incremental global route of the hold ECO met overflow from the routed wires of the east end
+# (GRT-0116 after 89 hold cells on the fifth tree). It may end with overflow, and the ECO fails
+# unless its detailed route ends with no violation.
+export LPC_ECO_ALLOW_CONGESTION = 1
