@@ -440,6 +440,54 @@ nothing more is built. Once the map is approved, a later metal-only respin can e
 that one connection to a tie-high. B0 keeps the same detection, AND2 and tie.
 
 
+Derivative C0
+=============
+
+C0 has B0's function, ports, clocks, resets, scan chains, supplies and port budgets on a smaller
+outline of 3,120 x 1,560 um (4,867,200 um2, 2:1), for a chip with less room for the block. Its cells
+and macros fill 62.3% of the core. C0 is a full-layer derivative with its own abstract, pin places,
+supply grid and IR feed points, so the chip's top must take its own views. Its ID register reads
+0x4C504302, as B0's does, and the chip's own ID tells the dies apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - A0, A1 and B0
+     - C0
+   * - outline
+     - 3,480 x 1,740 um
+     - 3,120 x 1,560 um
+   * - keep-out, south-west corner
+     - 150 x 150 um
+     - 150 x 150 um
+   * - north pins
+     - between the macros of the north row
+     - at A0's x, on the lower north edge
+   * - west pins
+     - 659 to 1,345 um (run r11)
+     - spread from 160 to 1,164 um
+   * - east pins
+     - north and south of the turned clutter store
+     - 397 to 599 um and 955 to 1,164 um, the flat clutter store between them
+   * - TopMetal1 supply straps
+     - 75.6 um pitch per net, full height
+     - the same pitch and places, clipped to the outline
+   * - IR feed points at the assumed TopMetal2 crossings
+     - 2,138
+     - C0's own, to be taken from its routed grid
+
+Every pin keeps A0's name, edge and layer, and the order of the pins along each edge is A0's, which
+the own check ``c0-pins`` holds by comparing C0's abstract with A0's. C0's abstract is not built yet,
+so its pin map table is not given here.
+
+The supply grid over C0's flat clutter store has horizontal Metal5 straps at a 30 um pitch, two of
+each net over the supply band along its pin edge, joined down to the macro's Metal4 stripes and up
+to TopMetal1. The block's share of the 3% IR budget is 2%, as for A0 and B0, and rests on the same
+assumed TopMetal2 pitch of 75.6 um.
+
+
 Fill and DRC
 ============
 

@@ -717,6 +717,64 @@ reported as it is, and nothing is added to make up the area. Spares, scan chains
 layers and the IR limit are as in A0.
 
 
+Derivative C0
+=============
+
+C0 is stepping B0 on a smaller outline, for a chip that has less room for the block. Its RTL,
+constraints, clocks, port budgets, keep-out, layers, spares, scan chains and power goal of 99 mW are
+B0's, and its ID register reads revision 2, since the function is B0's. The floorplan, pin places,
+supply grid, IR feed points and clock tree are its own, so C0 is a full-layer derivative with its
+own pin map and views.
+
+A0's outline is set by its macros. With the clutter store lying flat inside the channel, the two
+bank rows alone bound a 2:1 die of 3,120 x 1,560 um (4,867,200 um2), 20% less than A0's. The
+floorplan script derives it from the macro sizes: the rows keep A0's x places, gaps and orientations,
+the north row moves down with the north edge, and the channel between the rows is 767.7 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A0 and B0
+     - C0
+   * - die
+     - 3,480 x 1,740 um, 6,055,200 um2
+     - 3,120 x 1,560 um, 4,867,200 um2
+   * - utilization, spares included
+     - 51.9% (A0), 50.8% (B0)
+     - 62.3%
+   * - channel between the rows
+     - about 950 um
+     - 767.7 um
+   * - clutter store
+     - turned, pins facing west
+     - flat at the east end of the channel, pins facing south
+
+The clutter store lies centred between the rows at the channel's east end (x from 2,325 um), with
+about 215 um of channel above and below it. No wire crosses it from north to south, so the dump
+stage is split by rail along the two groups of dump pins. The real half (its output registers,
+TLAST, TVALID, TREADY and the ``dump_advance`` gate) is placed in the north strip, and the imaginary
+half, the clutter read register and the subtraction in the south strip. The flow does this with
+placement regions, not by changing the RTL.
+
+Flat, the clutter store's Metal4 supply stripes run north to south, parallel to the TopMetal1 straps,
+so it gets a grid of its own: horizontal Metal5 straps at a 30 um pitch across its Metal4 stripes,
+joined down to Metal4 and up to TopMetal1, two of each net over the supply band at its pin edge. The
+rest of the grid keeps A0's straps and pitches, clipped to the outline, and the IR feed points are
+taken again at the 75.6 um crossing pitch. The block's share of the 3% IR budget is 2%.
+
+The pins keep A0's edges, names, layers and order. North pins keep their x. The stream and reset pins
+are spread along the shorter west edge above the keep-out, and the dump pins along the east edge
+within the channel's height, north and south of the clutter store and never in front of it.
+
+The tree uses B0's rules. After the tree, every leaf is brought to one latency at the slow corner,
+0.05 ns after the mean, by its size or by a delay buffer ahead of it, and the clock nets route on
+Metal4 and Metal5, where the balance times them on a global route. On the routed database before
+the hold ECO, the register skew at the slow corner is 0.344 ns (run record c0_r01), within A0's
+0.50 ns, where B0's gated branch means drift 0.63 ns apart after routing.
+
+
 Verification
 ============
 

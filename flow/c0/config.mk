@@ -43,6 +43,7 @@ export LPC_CLOCK_ROUTING_LAYERS = Metal4-Metal5
 
 # hold repair
 # The incremental global route of the hold ECO met overflow from the routed wires of the east end
-# (GRT-0116 after 89 hold cells on the fifth tree). It may end with overflow, and the ECO fails
-# unless its detailed route ends with no violation.
+# (GRT-0116 after 89 hold cells on the fifth tree). It may end with overflow for the detailed route
+# to clear, and the ECO fails unless that route ends with no violation. On the fifth tree the route
+# after the antenna diodes still refused the congested guides (DRT-0352).
 export LPC_ECO_ALLOW_CONGESTION = 1

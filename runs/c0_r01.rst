@@ -1,0 +1,161 @@
+C0, run c0_r01: derivative C0 on the compact outline
+=====================================================
+
+Run c0_r01 builds derivative C0, B0's RTL and constraints on a 3,120 x 1,560 um outline (4,867,200
+um2), through B0's flow with C0's settings and scripts (flow/c0/), the hold ECO and the views. The
+outline comes from the two bank rows, the clutter store lies flat at the channel's east end, and the
+pins keep A0's map, re-spaced on the shorter edges (own check ``c0-pins``). The run went through five
+clock trees. The figures below are those of the fifth, built with the scripts of commit 692d1ae,
+unless a line names another. The run stops before sign-off, because the hold ECO of the fifth tree
+did not finish (section Route and hold ECO).
+
+Placement
+---------
+
+Synthesis gives B0's 25,982 cells. The floorplan check on the placed database (``make
+ci-floorplan-c0``) passes:
+
+.. code-block:: text
+
+   PASS outline: die 3120.00 x 1560.00 um, aspect 2.000, core (10.08, 11.34, 3109.92, 1549.8)
+   PASS utilization: 62.3% of the core (cells and macros), target band (58.0, 64.0)
+   PASS clutter store: pins south, at 2325.1 608.6 to 3109.6 945.0 um, channel 396.7 to 1164.4
+   PASS scan chains: lengths [687, 687, 687, 687, 687, 687, 687, 686], 0 flops outside a chain, []
+   PASS spare area: 3210 spare cells, 6.86% of the cell area
+   PASS spare groups: 214 groups, 0 cells farther than 100 um from a spare flop []
+
+The 64 clutter read registers and the 258 dump output registers are held in the strip of their rail
+(130 north, 128 south) through global placement by flow/c0/place_split.tcl and then released to
+detailed placement. Setup at placement, with ideal clocks, is +0.04 ns at the slow corner. A global
+route of the placed database gave no overflow, with Metal2 at 21.7% and Metal3 at 32.0%.
+
+.. image:: images/c0_r01_place.png
+   :width: 600
+
+.. image:: images/c0_r01_place_congestion.png
+   :width: 600
+
+The congestion map shows two hot bands, along the north and the south edge of the channel from
+x of about 1,200 um to the clutter store, where the dump bus runs to the east pins beside the bank
+rows. Neither overflows. The east end around the clutter store's west face, where both strips meet
+the bus to bank 3, is warm but not hot, and the west mouth of the south strip is no worse than the
+channel west of it. The front-end spreads east to about x = 1,300 um in the narrower channel, with
+its densest cells in the west 500 um, and the middle of the channel is left to the crossbar and the
+update lanes, with room to spare.
+
+Clock tree
+----------
+
+B0's tree rules built the first tree. On the flow's placement estimate its register skew at the slow
+corner was 0.589 ns (``make c0-tree-branches``), and the last stage of each leaf, sized by B0's
+cts.tcl for its clock-pin slew alone, took 0.11 to 0.37 ns. The SRAM chains first failed with B0's
+300 um spacing (``no tree buffer early enough for u_bank3/u_imag_sram``), since C0's registers sit
+nearer the root, and at 450 um every SRAM gets its advance (0.75 to 0.93 ns).
+
+C0 then balances the leaves after the tree (flow/c0/cts_balance.tcl). A leaf driver hung on the net
+of another leaf moves up beside it, registers on trunk nets that arrive early get a leaf of their own,
+and each leaf takes the size, or a small delay buffer ahead of it, that brings its registers to 0.05
+ns after the mean latency. Five trees were built and four routed:
+
+.. csv-table::
+   :header: tree, balance estimate, "skew, estimate", "skew, routed (slow)", cause of the difference
+   :widths: 10, 30, 12, 12, 36
+
+   1, "placement, clock wires at Metal4 and Metal5 RC", 0.380 ns, 0.538 ns, "bank 3's dump leaves 0.3 ns late"
+   2, "the same, clock nets routed on Metal4 and Metal5", 0.380 ns, 0.541 ns, "the same leaves"
+   3, "global route, clock nets on Metal4 and Metal5", 0.367 ns, 0.430 ns, "five clock nets over the fanout limit of 8"
+   4, "the same, leaves moved up only onto nets with room", 0.517 ns, "not routed", "nine leaves left two stages deep"
+   5, "the same, leaves moved up to the nearest net with room", 0.364 ns, 0.344 ns,
+
+The late registers of the first two trees hang on bank 3's dump gate, which sits at the south face
+of the clutter store while half its registers lie north of it. Their 465 um feed crosses the macro
+in the placement estimate (0.02 ns) and goes round its west end when routed (0.13 ns), and the slower
+edge at its end made the next buffer 0.09 ns slower too. On that estimate the balance had put two
+delay buffers on this path. The third tree times the clock on a global route of the placed database,
+whose latencies differ from the routed ones by a near-constant 0.43 ns (standard deviation 0.05 ns
+over the registers of tree 2, against 0.06 ns and extremes of -0.13 and +0.31 ns for the placement
+estimate).
+
+The third tree met the skew, but moving second-stage leaves up had put 9 to 12 loads on five clock
+nets (the kit's default fanout limit is 8), which B0's tree never has. The fourth tree moved a leaf
+up only onto a net with room and left nine leaves two stages deep, 0.15 ns late on the estimate, so
+it was stopped before routing. The fifth moves each such leaf to the nearest net up its branch that
+has room, and delays it there if it lands early.
+
+The fifth tree's balance, on the global-route estimate at the slow corner (from the CTS log):
+
+.. code-block:: text
+
+   Clock balance before: 5495 registers, 2.266 to 2.970 ns, mean 2.596 ns, skew 0.704 ns
+   Clock balance: 44 second-stage leaf drivers moved up beside their first leaf
+   Clock balance round 0, 360 resized, 194 delayed: 5495 registers, 2.351 to 2.875 ns, mean 2.630 ns, skew 0.524 ns
+   Clock balance round 3, 103 resized, 1 delayed: 5495 registers, 2.548 to 2.911 ns, mean 2.652 ns, skew 0.364 ns
+   Clock balance buffers: 304
+   Clock balance: 0 clock nets over the fanout limit of 8
+
+On the routed database before the ECO, with its extraction, the branch report gives the register
+latency at the slow corner as 2.118 to 2.462 ns (mean 2.282 ns, skew 0.344 ns), and at the fast
+corner 0.867 to 1.046 ns (skew 0.179 ns). No clock net drives more than 8 loads (1,623 clock nets
+counted on the routed database). The SRAM clock pins keep an advance of 0.744 to 0.930 ns on the
+tree's estimate, and after legalization no register clock pin is over the 0.15 ns slew limit at the
+slow corner on that estimate. The leaf drivers end as 322 ``sg13g2_buf_2``, 350 ``sg13g2_buf_4``,
+79 ``sg13g2_buf_8`` and 139 ``sg13g2_buf_16``, where B0 has 673 and 196 of the first two and no larger
+ones. Hold repair after the tree added 838 buffers at the fast corner and 16 at the slow one, against
+782 and 14 for the first tree. The skew after the hold ECO and at sign-off's extraction is not known
+yet.
+
+The power estimate after the tree (``make power-estimate`` on ``4_cts.odb``, typical corner, workload
+activity) is 98.85 mW for the fifth tree, 98.68 mW for the third, 99.09 mW for the first and 97.32 mW
+for C0's tree before any balance, against 98.01 mW for B0's tree at the same stage, which sign-off
+put at 96.42 mW. The balance costs about 1.3 to 1.8 mW, mostly in the internal power of the larger
+leaves, so C0 is expected near 97 to 98 mW at sign-off, close under its goal of 99 mW.
+
+.. csv-table::
+   :header: "estimate after the tree, mW", B0 (b0_r01 rebuilt), "C0, no balance", "C0, tree 1", "C0, tree 3", "C0, tree 5"
+
+   clock tree, 8.994, 8.489, 10.075, 9.641, 9.790
+   total, 98.009, 97.319, 99.093, 98.684, 98.85
+
+
+Route and hold ECO
+------------------
+
+Global route of the fifth tree ended with no overflow (Metal2 32.55%, Metal3 37.31%, Metal4 9.31%,
+Metal5 12.94%) in 3 min 52 s, and detailed route with no violation and no antenna violation in 9 min
+47 s, at 8 threads. Before the ECO, the flow's extraction gives:
+
+.. code-block:: text
+
+   eco before func slow setup 0.1441 hold 0.0479
+   eco before func fast setup 1.2219 hold -0.0134
+   eco before shift slow setup 6.9756 hold 0.0479
+   eco before shift fast setup 7.3992 hold -0.0133
+
+The hold ECO did not finish on the fifth tree. Its repair in ``func`` at the fast corner added 89
+cells, after which the incremental global route stopped with overflow (GRT-0116). With overflow
+allowed for C0 (``LPC_ECO_ALLOW_CONGESTION``), the detailed route cleared every violation, but
+17 nets then broke the antenna rules, and the detailed route after the diodes refused the congested
+guides (DRT-0352). The second tree's ECO had gone through (112 cells, 0 violations, ending at
+``eco after func fast setup 1.2712 hold 0.0285``), so the overflow comes from the fifth tree's own
+routing at the east end and is the next thing to look at. The hold-cell count against B0's 953 is
+therefore not known for the tree that meets the skew.
+
+
+Sign-off
+--------
+
+Sign-off of ``signoff/lpc_c0.toml`` was not run on a routed C0. Its early run on the placed database
+(``make ci-early-c0``) gives SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passing, and
+notes that the design file's flow constraints name flow/constraints/lpc_func.sdc, which C0's mode does
+not list, as for B0. C0's views, its IR feed points from the routed grid, the via count per clutter
+stripe and the IR drop at the clutter store's pins wait on the ECO.
+
+Not run or unchecked
+--------------------
+
+Not run on C0 in this run: the hold ECO to its end, sign-off, the own checks, the views and their
+comparison, the IR feed points and IR drop, the power at sign-off, and the kit's extra DRC rules. The
+first two trees' routed databases are not kept. The global-route estimate of the balance was checked
+against the routed extraction of the second tree only (per-register differences, standard deviation
+0.05 ns), and the fifth tree met the skew on its routed database before the ECO, which a hold ECO can
+move by the delay of the cells it adds in data paths only.

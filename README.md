@@ -24,24 +24,31 @@ SIGNOFF_ARGS=--release` on a clean checkout of 50bce47 gave SIGNOFF PASS for A0 
 sign-off's `record` check found its row of runs/signoff.csv again. signoff/pending holds two rows, both
 under Open: the project's own `overflow_flag` and the `tool:` row `lpc_extra_rules:drc`.
 
-| target (specification) | limit | A0 | A1 | B0 | check |
-| --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 |  |
-| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | sign-off |
-| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | sign-off |
-| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | `make dr-timing` (A0), sign-off |
-| pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | sign-off bench |
-| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | sign-off bench |
-| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.066% (0.79 mV) | sign-off |
-| die and aspect | 5,990,000 to 6,056,000 um2, 1.98 to 2.02 | 6,055,200 um2, 2.000 (3,480 x 1,740 um) | the same | the same | sign-off goals |
-| utilization, spares included | 52% | 51.9% | the same | 50.8% | floorplan check |
-| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.24%, 245 groups | floorplan check, respin |
-| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 690 to 691 flops | own checks |
-| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 25,982 | sign-off |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off |
-| base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  | `make xor` |
-| power, typical corner | B0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | sign-off |
+**Derivative C0 is routed but not signed off** (run c0_r01, scripts of 692d1ae). Its outline of 3,120 x
+1,560 um holds 62.3% utilization with spares, its floorplan check and early sign-off pass in CI, and its
+fifth clock tree routes clean with a register skew of 0.344 ns at the slow corner before the hold ECO.
+The hold ECO of that tree stopped on routing congestion, so C0 has no views, IR result or sign-off yet.
+Release 1.2 is not declared.
+
+| target (specification) | limit | A0 | A1 | B0 | C0 | check |
+| --- | --- | --- | --- | --- | --- | --- |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 692d1ae |  |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns before the ECO (flow) | sign-off |
+| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | -0.013 ns before the ECO (flow) | sign-off |
+| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.344 ns before the ECO | own clock check, `make c0-tree-branches` |
+| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | not judged | `make dr-timing` (A0), sign-off |
+| pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | B0's RTL | sign-off bench |
+| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | B0's RTL | sign-off bench |
+| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.066% (0.79 mV) | not judged (2% share) | sign-off |
+| die and aspect | 5,990,000 to 6,056,000 um2, 1.98 to 2.02 | 6,055,200 um2, 2.000 (3,480 x 1,740 um) | the same | the same | 4,867,200 um2, 2.000 (3,120 x 1,560 um; limit 4,800,000 to 4,950,000 um2) | sign-off goals |
+| utilization, spares included | 52% | 51.9% | the same | 50.8% | 62.3% (C0: 58 to 64%) | floorplan check |
+| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.24%, 245 groups | 6.86%, 214 groups | floorplan check, respin |
+| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 690 to 691 flops | 8 x 686 to 687 flops (placed) | own checks |
+| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 25,982 | 25,982 (B0's netlist) | sign-off |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | B0's RTL | sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | B0's RTL | sign-off |
+| base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  |  | `make xor` |
+| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | 98.85 mW estimate after the tree | sign-off |
 
 The run table and records are in [runs/](runs/README.rst).
 
@@ -61,6 +68,18 @@ The run table and records are in [runs/](runs/README.rst).
   the tree's estimate weights long clock wires at about twice their routed resistance, so routing
   speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
   target with it and stays as released.
+- C0 is not signed off. Its fifth tree's hold ECO stopped: after 89 hold cells the incremental global
+  route overflowed at the east end, and with overflow allowed the detailed route after the antenna
+  diodes refused the congested guides (DRT-0352, runs/c0_r01.rst). C0's views, pin-map table, IR feed
+  points, IR drop, power at sign-off and its kit extra-rule run wait on that ECO, and so does
+  release 1.2 with its clean-checkout run of all four revisions.
+- C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
+  cost 1.3 to 1.8 mW in the estimate after the tree (98.85 mW against the goal of 99 mW), so C0's power
+  margin at sign-off is expected to be small.
+- B0 was rebuilt from its committed scripts at 101ad6a to the ECO figures of release 1.1, but its GDS
+  has not been compared with release 1.1's by `strmcmp` on this machine, and not at all since the
+  clock-balance and clock-layer hooks were added to flow/b0/cts.tcl and route_layers.tcl (unset for
+  B0). A0 and A1 were not rebuilt.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
 - Two mutants survive on every revision: the overflow clear, hidden by the kept tie, and the bank's double
   forwarding hit (`take_copy2_q` with an add-stage hit). The bank proof (`make formal`) fails on the
@@ -88,11 +107,11 @@ The run table and records are in [runs/](runs/README.rst).
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing check (CI): lint and four-state checks of A0 and B0, model tests, bench revisions, RTL sign-off of A0 and B0, pin and tie cases, flow to placement, floorplan check, early sign-off |
+| `make test` | the landing check (CI): lint and four-state checks of A0 and B0, model tests, bench revisions, RTL sign-off of A0 and B0, pin and tie cases, flows of A0 and C0 to placement, floorplan checks, early sign-off of both |
 | `make place`, `cts`, `route`, `final` | the flow stages, each rerun only when its inputs change |
 | `make eco` | the hold ECO on the routed database (variant `eco`, which A0's sign-off reads) |
 | `make a1-rtl`, `a1-synth`, `a1` | A1's RTL, its synthesis, and the respin on the ECO's database (variant `a1`) |
-| `make signoff` | flow, ECO, IR feed points, A1, B0, views, sign-off of the three revisions and own checks (hours) |
+| `make signoff` | flows, ECOs, IR feed points, A1, views, sign-off and own checks of A0, A1, B0 and C0 (hours); `SIGNOFF_REVISIONS="b0 c0"` takes a part (A0 and A1 go together) |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, and SDC by mode of A0, A1 and B0 |
 | `make xor`, `localize` | the base-layer XOR of A0 and A1, and the extra-connection localization on A1 |
 | `make dr-timing` | macro-pin hold, read registers and the A1 what-if (DR8, DR12, DR13) |
@@ -102,12 +121,15 @@ The run table and records are in [runs/](runs/README.rst).
 | `make b0-rtl`, `b0-lint`, `b0-xcheck`, `b0-bench`, `b0-formal` | B0's RTL, lint, four-state check, quick bench runs and bank proof |
 | `make b0-flow`, `b0-eco`, `views-b0`, `b0-own-checks` | B0's flow, hold ECO, views and own checks |
 | `make b0-tree-whatif`, `b0-tree-report` | B0's clock tree on A0's placed database, and both trees side by side |
+| `make c0-flow`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
+| `make c0-pins-case`, `c0-cts-report` | C0's pin-map comparison with A0's abstract, shown passing and failing, and C0's tree at both corners |
+| `make b0-tree-branches`, `c0-tree-branches` | register clock latency by clock-gate branch (`BRANCH_ODB_b0=`, `BRANCH_SPEF=` a stem of extracted SPEF) |
 | `make power-activity`, `power-estimate`, `power-classes` | workload activity, power estimate of a database (`ODB=`, `DESIGN=`), class table of a power folder (`DIR=`) |
 | `make latchup`, `latchup-case` | the latch-up deck on a GDS (`LATCHUP_GDS=`), and on its good and uncontacted test windows |
 | `make pins-case`, `kept-tie-case` | the pin-map and kept-tie checks, each shown passing and failing once |
 | `make bench-revision` | the A0 bench with no revision define (must stop at compile) and under revisions 1 and 2 (must stop at the ID check) |
 | `make lint`, `xcheck`, `xcheck-netlist` | Verilator lint, and the Icarus four-state check on the RTL or a routed netlist |
-| `signoff run signoff/lpc_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on A0 (`-D variant=a1` for A1, `-D flow=` a folder of B0's results for B0) |
+| `signoff run signoff/lpc_extra_rules.toml --only drc -j 4` | the kit's extra DRC rules on A0 (`-D variant=a1` for A1, `-D flow=build/b0/flow` for B0, `-D flow=build/c0/flow` for C0) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only a SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 with OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, SymbiYosys with Z3, Rumur, and the
