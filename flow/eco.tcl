@@ -158,18 +158,19 @@ dict for {name net} $nets {
   }
 }
 # C0's routed wires load its east end beyond what the global router allows itself, so there the
-# incremental route may end with overflow, which the detailed route below must clear.
+# incremental routes may end with overflow, which the detailed route below must clear. The antenna
+# repair routes its diodes again, so it is told the same.
+set congestion {}
 if {[info exists ::env(LPC_ECO_ALLOW_CONGESTION)]} {
-  global_route -end_incremental -allow_congestion
-} else {
-  global_route -end_incremental
+  set congestion -allow_congestion
 }
+global_route -end_incremental {*}$congestion
 detailed_route -output_drc $work/${label}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break the antenna rules again, so diodes are added and the router runs again.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas {*}$congestion
   detailed_route -output_drc $work/${label}_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
 }

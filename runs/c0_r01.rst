@@ -6,8 +6,8 @@ um2), through B0's flow with C0's settings and scripts (flow/c0/), the hold ECO 
 outline comes from the two bank rows, the clutter store lies flat at the channel's east end, and the
 pins keep A0's map, re-spaced on the shorter edges (own check ``c0-pins``). The run went through five
 clock trees. The figures below are those of the fifth, built with the scripts of commit 692d1ae,
-unless a line names another. The run stops before sign-off, because the hold ECO of the fifth tree
-did not finish (section Route and hold ECO).
+unless a line names another, and its hold ECO those of the commit that lets the antenna repair pass
+congested guides (section Route and hold ECO).
 
 Placement
 ---------
@@ -131,15 +131,31 @@ Metal5 12.94%) in 3 min 52 s, and detailed route with no violation and no antenn
    eco before shift slow setup 6.9756 hold 0.0479
    eco before shift fast setup 7.3992 hold -0.0133
 
-The hold ECO did not finish on the fifth tree. Its repair in ``func`` at the fast corner added 89
-cells, after which the incremental global route stopped with overflow (GRT-0116). With overflow
-allowed for C0 (``LPC_ECO_ALLOW_CONGESTION``), the detailed route cleared every violation, but
-17 nets then broke the antenna rules, and the detailed route after the diodes refused the congested
-guides (DRT-0352). The second tree's ECO had gone through (112 cells, 0 violations, ending at
-``eco after func fast setup 1.2712 hold 0.0285``), so the overflow comes from the fifth tree's own
-routing at the east end and is the next thing to look at. The hold-cell count against B0's 953 is
-therefore not known for the tree that meets the skew.
+The first hold ECO of the fifth tree did not finish. Its repair in ``func`` at the fast corner added
+89 cells, after which the incremental global route stopped with overflow (GRT-0116). With overflow
+allowed for C0 (``LPC_ECO_ALLOW_CONGESTION``), the detailed route cleared every violation, but 17
+nets then broke the antenna rules, and the detailed route after the diodes refused the guides that
+the antenna repair had marked congested (DRT-0352). The antenna repair takes the same allowance
+since (``repair_antennas -allow_congestion``), and the ECO then ended with no router or antenna
+violation after four more detailed-route passes:
 
+.. code-block:: text
+
+   eco func cells added or resized: 89, nets rerouted: 178
+   eco func router violations: 0, antenna violations: 0
+   eco after func slow setup 0.1438 hold 0.0883
+   eco after func fast setup 1.2219 hold 0.0253
+   eco after shift slow setup 6.9756 hold 0.0746
+   eco after shift fast setup 7.3992 hold 0.0213
+
+The other three sessions had nothing to repair. After the ECO the branch report gives the register
+skew at the slow corner as 0.342 ns (2.122 to 2.464 ns) and at the fast corner as 0.180 ns, on the
+ECO's extraction. C0 carries 943 hold cells, against B0's 953 counted the same way.
+
+The views (``make views-update-c0``) were built from the ECO's database and committed under views/c0.
+The model's clock to ``m_dump_tdata[0]`` is 3.114 ns at the slow corner, 1.267 ns at the fast and
+1.932 ns at the typical corner. The IR feed points from C0's routed grid (``make c0-ir-sources``) are
+890 for VDD and 879 for VSS.
 
 Sign-off
 --------

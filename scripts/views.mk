@@ -40,9 +40,10 @@ views-update-a0 views-update-a1 views-update-b0 views-update-c0: views-update-%:
 	mkdir -p views/$*
 	cp $(VIEWS_BUILD)/$*/lpc.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/$*/lpc_func_%.lib) views/$*/
 
-# pin map of the integration notes, from the committed A0 abstract
+# pin maps of the integration notes, from the committed A0 and C0 abstracts
 views-pins:
 	python3 scripts/views_pins.py --lef views/a0/lpc.lef --doc doc/integration.rst
+	python3 scripts/views_pins.py --lef views/c0/lpc.lef --doc doc/integration.rst --revision C0
 
 ifdef VIEWS_REVISION
 # functional constraints of the revision, B0's own

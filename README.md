@@ -24,18 +24,17 @@ SIGNOFF_ARGS=--release` on a clean checkout of 50bce47 gave SIGNOFF PASS for A0 
 sign-off's `record` check found its row of runs/signoff.csv again. signoff/pending holds two rows, both
 under Open: the project's own `overflow_flag` and the `tool:` row `lpc_extra_rules:drc`.
 
-**Derivative C0 is routed but not signed off** (run c0_r01, scripts of 692d1ae). Its outline of 3,120 x
-1,560 um holds 62.3% utilization with spares, its floorplan check and early sign-off pass in CI, and its
-fifth clock tree routes clean with a register skew of 0.344 ns at the slow corner before the hold ECO.
-The hold ECO of that tree stopped on routing congestion, so C0 has no views, IR result or sign-off yet.
-Release 1.2 is not declared.
+**Derivative C0 is routed but not signed off** (run c0_r01). Its outline of 3,120 x 1,560 um holds 62.3%
+utilization with spares, its floorplan check and early sign-off pass in CI, and its fifth clock tree
+routes clean and through the hold ECO with a register skew of 0.342 ns at the slow corner. Its views
+are committed. Release 1.2 is not declared.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 692d1ae |  |
-| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns before the ECO (flow) | sign-off |
-| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | -0.013 ns before the ECO (flow) | sign-off |
-| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.344 ns before the ECO | own clock check, `make c0-tree-branches` |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01 (not signed off) |  |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns (flow, after the ECO) | sign-off |
+| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (flow, after the ECO) | sign-off |
+| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns (after the ECO) | own clock check, `make c0-tree-branches` |
 | TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | not judged | `make dr-timing` (A0), sign-off |
 | pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | B0's RTL | sign-off bench |
 | dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | B0's RTL | sign-off bench |
@@ -60,7 +59,8 @@ The run table and records are in [runs/](runs/README.rst).
 - The kit's latch-up deck (LU.c, LU.c1) runs flat on one core and has never finished on this die, in
   three tries of up to 5 h 30 min (pending row `lpc_extra_rules:drc`, a `tool:` row). The project's deck
   signoff/lpc_latchup.drc stands in through `[decks] own` of signoff/lpc.toml and signoff/lpc_b0.toml.
-  On B0 the kit's front-end extra deck has no result either. Sign-off leaves the extra rules out of a
+  On B0 every other deck of the kit's extra rules, the front-end deck included (3 h 42 min), found no
+  marker (runs/extra_rules_b0.rst); they have not run on C0. Sign-off leaves the extra rules out of a
   release of over 10,000 cells, so they run on their own. The density rules are not run, as the block
   carries no metal fill.
 - B0's register clock skew at the slow corner is 0.976 ns against A0's 0.500 ns (runs/release_1_1.rst).
@@ -68,11 +68,10 @@ The run table and records are in [runs/](runs/README.rst).
   the tree's estimate weights long clock wires at about twice their routed resistance, so routing
   speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
   target with it and stays as released.
-- C0 is not signed off. Its fifth tree's hold ECO stopped: after 89 hold cells the incremental global
-  route overflowed at the east end, and with overflow allowed the detailed route after the antenna
-  diodes refused the congested guides (DRT-0352, runs/c0_r01.rst). C0's views, pin-map table, IR feed
-  points, IR drop, power at sign-off and its kit extra-rule run wait on that ECO, and so does
-  release 1.2 with its clean-checkout run of all four revisions.
+- C0 is not signed off. Its fifth tree is routed and through the hold ECO (setup +0.144 ns, hold
+  +0.021 ns, register skew 0.342 ns at the slow corner), and its views and IR feed points are built,
+  but `signoff run signoff/lpc_c0.toml --release` has not run (runs/c0_r01.rst), nor the kit's extra
+  rules and the own checks on C0, nor release 1.2 with its clean-checkout run of all four revisions.
 - C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
   cost 1.3 to 1.8 mW in the estimate after the tree (98.85 mW against the goal of 99 mW), so C0's power
   margin at sign-off is expected to be small.
