@@ -157,21 +157,57 @@ The model's clock to ``m_dump_tdata[0]`` is 3.114 ns at the slow corner, 1.267 n
 1.932 ns at the typical corner. The IR feed points from C0's routed grid (``make c0-ir-sources``) are
 890 for VDD and 879 for VSS.
 
+Own checks
+----------
+
+``make c0-own-checks`` on a copy of the ECO's database passed every step:
+
+.. csv-table::
+   :header: check, result
+
+   c0-scan, "8 chains, 5,495 flops shifted, 0 flops without scan"
+   "c0-clock-slow, -fast, -typ", "register skew 0.342 ns slow (2.122 to 2.464 ns), 0.180 ns fast; worst register clock-pin slew 0.161 ns slow, 0.067 ns fast"
+   c0-floorplan, "the floorplan check on the routed database, compact outline"
+   c0-xcheck, "1,200 cycles after reset, no control output unknown"
+   c0-tie, "u_overflow_read_tie holds u_overflow_read_gate off"
+   c0-pins, "452 signal pins (north 118, east 259, west 75) keep the map of views/a0/lpc.lef"
+   c0-ir, "C0's IR feed points from its routed grid"
+
 Sign-off
 --------
 
-Sign-off of ``signoff/lpc_c0.toml`` was not run on a routed C0. Its early run on the placed database
-(``make ci-early-c0``) gives SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passing, and
-notes that the design file's flow constraints name flow/constraints/lpc_func.sdc, which C0's mode does
-not list, as for B0. C0's views, its IR feed points from the routed grid, the via count per clutter
-stripe and the IR drop at the clutter store's pins wait on the ECO.
+``signoff run signoff/lpc_c0.toml --record -j 10`` on the ECO's database took 27 min 20 s::
+
+   SIGNOFF PASS lpc_c0: 30 passed; not applicable: frozen, levels, faults, record
+
+It wrote C0's 15 figures to runs/signoff.csv. The command does not take ``--record`` and
+``--release`` in one run, and the run with the release bars, which compares the figures with that
+record, was not started, since it would not have ended within the session. C0 is therefore not
+signed off for a release yet.
+
+.. csv-table::
+   :header: figure, B0 (b0_r01), C0 (c0_r01)
+
+   "setup, slow", +0.485 ns, +0.144 ns
+   "hold, fast", +0.040 ns, +0.021 ns
+   register clock skew (sign-off's clocks check), 0.976 ns, 0.342 ns
+   port skew, , 0.161 ns
+   power (workload), 96.42 mW, 97.34 mW
+   static IR drop, "0.066% (0.79 mV)", "0.084% (1.01 mV), within the 2% share"
+   die area, "6,055,200 um2", "4,867,200 um2"
+   wire length, , "2,568,500 um"
+   "coverage, lines and branches", "100%, 100%", "100%, 100%"
+   "mutants, all and control", "28 of 30, 19 of 20", "93.3%, 95.0%"
+
+DRC found no marker with the kit's main decks and LVS passed with the SRAM macros as black boxes.
+The mutant survivors are those of B0's own draw: the bank's double forwarding hit, the overflow clear
+behind the kept tie, and ``carry_save_valid`` held at 1 in reset (README, section Open).
 
 Not run or unchecked
 --------------------
 
-Not run on C0 in this run: the hold ECO to its end, sign-off, the own checks, the views and their
-comparison, the IR feed points and IR drop, the power at sign-off, and the kit's extra DRC rules. The
-first two trees' routed databases are not kept. The global-route estimate of the balance was checked
-against the routed extraction of the second tree only (per-register differences, standard deviation
-0.05 ns), and the fifth tree met the skew on its routed database before the ECO, which a hold ECO can
-move by the delay of the cells it adds in data paths only.
+The kit's extra DRC rules have not run on C0's GDS, and B0's GDS, rebuilt at 101ad6a and since with the
+two hooks that C0 sets, has not been compared with release 1.1's by ``strmcmp``. The first four trees'
+routed databases are not kept. The global-route estimate of the balance was checked against the
+routed extraction of the second tree only (per-register differences with a standard deviation of
+0.05 ns). The via count per clutter-store stripe was not counted.

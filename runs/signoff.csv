@@ -44,3 +44,18 @@ lpc_b0,setup_slack_ns,0.485302
 lpc_b0,synth_cells,25982
 lpc_b0,timed_endpoints,23292
 lpc_b0,wire_length_um,2.67832e+06
+lpc_c0,bench_dump_cycles,1036
+lpc_c0,bench_pair_interval_cycles,160
+lpc_c0,cell_area_um2,645511
+lpc_c0,core_area_um2,4.76898e+06
+lpc_c0,die_area_um2,4.8672e+06
+lpc_c0,die_aspect,2
+lpc_c0,excepted_endpoints,0
+lpc_c0,exceptions,2
+lpc_c0,hold_slack_ns,0.021261
+lpc_c0,period_ns,9.433
+lpc_c0,power_mw,97.3433
+lpc_c0,setup_slack_ns,0.143833
+lpc_c0,synth_cells,25982
+lpc_c0,timed_endpoints,23230
+lpc_c0,wire_length_um,2.56853e+06

@@ -24,30 +24,30 @@ SIGNOFF_ARGS=--release` on a clean checkout of 50bce47 gave SIGNOFF PASS for A0 
 sign-off's `record` check found its row of runs/signoff.csv again. signoff/pending holds two rows, both
 under Open: the project's own `overflow_flag` and the `tool:` row `lpc_extra_rules:drc`.
 
-**Derivative C0 is routed but not signed off** (run c0_r01). Its outline of 3,120 x 1,560 um holds 62.3%
-utilization with spares, its floorplan check and early sign-off pass in CI, and its fifth clock tree
-routes clean and through the hold ECO with a register skew of 0.342 ns at the slow corner. Its views
-are committed. Release 1.2 is not declared.
+**Derivative C0 passes sign-off without the release bars** (run c0_r01): `signoff run
+signoff/lpc_c0.toml --record` gave SIGNOFF PASS (30 passed) at 97.34 mW on its 3,120 x 1,560 um outline,
+with a register skew of 0.342 ns at the slow corner, and `make c0-own-checks` passed. The run with
+`--release` has not been made, so C0 is not signed off for a release, and release 1.2 is not declared.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01 (not signed off) |  |
-| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns (flow, after the ECO) | sign-off |
-| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (flow, after the ECO) | sign-off |
-| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns (after the ECO) | own clock check, `make c0-tree-branches` |
-| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | not judged | `make dr-timing` (A0), sign-off |
-| pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | B0's RTL | sign-off bench |
-| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | B0's RTL | sign-off bench |
-| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.066% (0.79 mV) | not judged (2% share) | sign-off |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01 (sign-off without release bars) |  |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns | sign-off |
+| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (fast) | sign-off |
+| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns | own clock check, `make c0-tree-branches` |
+| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | within sign-off's port budgets | `make dr-timing` (A0), sign-off |
+| pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | 160 | sign-off bench |
+| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | 1,036 workload | sign-off bench |
+| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.066% (0.79 mV) | 0.084% (1.01 mV), 2% share | sign-off |
 | die and aspect | 5,990,000 to 6,056,000 um2, 1.98 to 2.02 | 6,055,200 um2, 2.000 (3,480 x 1,740 um) | the same | the same | 4,867,200 um2, 2.000 (3,120 x 1,560 um; limit 4,800,000 to 4,950,000 um2) | sign-off goals |
 | utilization, spares included | 52% | 51.9% | the same | 50.8% | 62.3% (C0: 58 to 64%) | floorplan check |
 | spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.24%, 245 groups | 6.86%, 214 groups | floorplan check, respin |
-| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 690 to 691 flops | 8 x 686 to 687 flops (placed) | own checks |
+| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 690 to 691 flops | 8 x 686 to 687 flops | own checks |
 | cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 25,982 | 25,982 (B0's netlist) | sign-off |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | B0's RTL | sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | B0's RTL | sign-off |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | 93.3%, 95.0% | sign-off |
 | base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  |  | `make xor` |
-| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | 98.85 mW estimate after the tree | sign-off |
+| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | 97.34 mW | sign-off |
 
 The run table and records are in [runs/](runs/README.rst).
 
@@ -68,13 +68,11 @@ The run table and records are in [runs/](runs/README.rst).
   the tree's estimate weights long clock wires at about twice their routed resistance, so routing
   speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
   target with it and stays as released.
-- C0 is not signed off. Its fifth tree is routed and through the hold ECO (setup +0.144 ns, hold
-  +0.021 ns, register skew 0.342 ns at the slow corner), and its views and IR feed points are built,
-  but `signoff run signoff/lpc_c0.toml --release` has not run (runs/c0_r01.rst), nor the kit's extra
-  rules and the own checks on C0, nor release 1.2 with its clean-checkout run of all four revisions.
+- C0 is not signed off for a release. Its sign-off without the release bars passed (runs/c0_r01.rst),
+  but the `--release` run, the kit's extra rules on C0's GDS, and release 1.2 with its clean-checkout
+  run of all four revisions have not been made.
 - C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
-  cost 1.3 to 1.8 mW in the estimate after the tree (98.85 mW against the goal of 99 mW), so C0's power
-  margin at sign-off is expected to be small.
+  cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.34 mW against its goal of 99 mW.
 - B0 was rebuilt from its committed scripts at 101ad6a to the ECO figures of release 1.1, but its GDS
   has not been compared with release 1.1's by `strmcmp` on this machine, and not at all since the
   clock-balance and clock-layer hooks were added to flow/b0/cts.tcl and route_layers.tcl (unset for
