@@ -736,7 +736,7 @@ extra decks                   A0 and A1 (release 1.0.1 and 1.1) B0 (release 1.1)
 ============================= ================================= ============================
 four of the six               no marker                         no marker
 front end                     no marker                         no marker (3 h 42 min)
-latch-up rules LU.c and LU.c1 not finished after five hours     not finished after 3 h 5 min
+latch-up rules LU.c and LU.c1 not finished after five hours     not finished after 4 h 42 min
 ============================= ================================= ============================
 
 The kit's latch-up deck runs flat on one core, and runs on A0 alone had not finished after 5 h 30 min,

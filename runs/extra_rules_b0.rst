@@ -19,7 +19,7 @@ and from 21:24 the landing check. Memory in use on the machine peaked at 17.7 GB
    extra3, 25 min, 1.97 GB, 0
    extra5, 25 min, 2.71 GB, 0
    "extra0 (front end)", "3 h 42 min (13,321 s)", 5.99 GB, 0
-   "extra4 (latch-up, LU.c and LU.c1)", "not finished after @LU@ (stopped)", "2.21 GB, flat from its first hour", no report
+   "extra4 (latch-up, LU.c and LU.c1)", "not finished after 4 h 42 min (stopped at 22:26)", "2.21 GB, flat from its first hour", no report
 
 Times are from the start of the decks to the last write of each deck's report. Every deck that
 finished found no marker, so B0's front-end extra deck, which had no result in release 1.1, is now
