@@ -31,7 +31,7 @@ with a register skew of 0.342 ns at the slow corner, and `make c0-own-checks` pa
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01 (sign-off without release bars) |  |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 26110e9 (no release run) |  |
 | core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns | sign-off |
 | hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (fast) | sign-off |
 | register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns | own clock check, `make c0-tree-branches` |
