@@ -715,8 +715,12 @@ signal pins as its abstract of run c0_r01 places them, in the form of A0's table
 
 The supply grid over C0's flat clutter store has horizontal Metal5 straps at a 30 um pitch, two of
 each net over the supply band along its pin edge, joined down to the macro's Metal4 stripes and up
-to TopMetal1. The block's share of the 3% IR budget is 2%, as for A0 and B0, and rests on the same
-assumed TopMetal2 pitch of 75.6 um.
+to TopMetal1. In run c0_r01 (``make c0-clutter-grid``) each of the 64 short VDD! stripes of that
+band has two Metal4-Metal5 vias, each VDDARRAY! stripe 10 and each VSS! stripe 12, with 120
+Metal5-TopMetal1 vias of each net over the macro. The block's share of the 3% IR budget is 2%, as
+for A0 and B0, and rests on the same assumed TopMetal2 pitch of 75.6 um. C0's sign-off measured a
+worst static drop of 0.084% (1.01 mV), within the 2% share, and 0.002 mV at the clutter store's
+supply terminals.
 
 
 Fill and DRC

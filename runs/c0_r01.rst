@@ -203,6 +203,56 @@ DRC found no marker with the kit's main decks and LVS passed with the SRAM macro
 The mutant survivors are those of B0's own draw: the bank's double forwarding hit, the overflow clear
 behind the kept tie, and ``carry_save_valid`` held at 1 in reset (README, section Open).
 
+Clutter-store grid and power by class
+-------------------------------------
+
+``make c0-clutter-grid`` (scripts/clutter_grid.py) reads the ECO's routed database and the IR folder
+of the sign-off run above, both of this run:
+
+.. code-block:: text
+
+   Metal4-Metal5 vias per Metal4 stripe
+   terminal   net  stripes fewest  most  total
+   VDD!       VDD       68      2    12    176
+   VDDARRAY!  VDD       64     10    10    640
+   VSS!       VSS       68     12    12    816
+   stripes by via count: VDD! 2 vias x64, VDD! 12 vias x4, VDDARRAY! 10 vias x64, VSS! 12 vias x68
+
+   Metal5 straps over the VDD! band at the pin edge (y 608.58 to 647.40 um), and Metal5-TopMetal1 vias over the macro
+   VDD: 2 straps over the band (centres y 613.58, 643.58), 120 Metal5-TopMetal1 vias over the macro
+   VSS: 2 straps over the band (centres y 609.58, 639.58), 120 Metal5-TopMetal1 vias over the macro
+
+   static IR drop at the supply terminals, from build/signoff/lpc_c0/ir
+   VDD!       VDD: 1.199998 V at (2717.3600, 636.7460) on Metal1, drop 0.002 mV (0.0002% of 1.2 V)
+   VDDARRAY!  VDD: 1.199999 V at (2717.3600, 799.5420) on Metal1, drop 0.001 mV (0.0001% of 1.2 V)
+   VSS!       VSS: 0.000001 V at (2717.3600, 776.8100) on Metal1, drop 0.001 mV (0.0001% of 1.2 V)
+
+   CLUTTER GRID PASS
+
+Every Metal4 stripe of the macro has Metal5 vias: the 64 short VDD! stripes of the pin-edge band
+(38.8 um tall) two each, one per VDD strap over the band, and the full-height stripes 10 to 12 each.
+The IR analysis of sign-off gives one node voltage per supply terminal of an instance, so the drops
+above are those of the three terminals, not a map over the stripes; the block's worst drop is
+1.01 mV. ``make c0-clutter-grid-case`` shows the report failing on two copies of the database, one
+without the VSS straps over the band and one without the vias of a VSS! stripe, and passing on the
+routed one.
+
+Power by class of the sign-off run (``make power-classes DIR=build/signoff/lpc_c0/power``), typical
+corner, workload activity:
+
+.. csv-table::
+   :header: "class (mW)", B0 (b0_r01), C0 (c0_r01)
+
+   macros, 63.26, 63.27
+   "clock tree (buffers, macro chains, gates)", 8.54, 9.45
+   flops, 18.95, 18.83
+   hold cells, 0.73, 0.68
+   other buffers, 1.44, 1.54
+   logic, 3.50, 3.58
+   total, 96.42, 97.34
+
+The clock tree draws 0.91 mW more than B0's, which is the balance's delay buffers and larger leaves.
+
 Not run or unchecked
 --------------------
 
@@ -210,4 +260,4 @@ The kit's extra DRC rules have not run on C0's GDS, and B0's GDS, rebuilt at 101
 two hooks that C0 sets, has not been compared with release 1.1's by ``strmcmp``. The first four trees'
 routed databases are not kept. The global-route estimate of the balance was checked against the
 routed extraction of the second tree only (per-register differences with a standard deviation of
-0.05 ns). The via count per clutter-store stripe was not counted.
+0.05 ns).

@@ -57,3 +57,34 @@ own-c0-ir:
 	  --out $(C0_OWN_BUILD)/power.toml
 	diff <(grep -v '^#' signoff/lpc_c0.power.toml) <(grep -v '^#' $(C0_OWN_BUILD)/power.toml)
 	echo "IR feed points: $$(grep -c '^ *\["TopMetal1"' $(C0_OWN_BUILD)/power.toml), the same as signoff/lpc_c0.power.toml"
+
+# The clutter store's grid (review item DR25): Metal4-Metal5 vias per stripe, Metal5 straps over its
+# pin-edge band, and the static IR drop at its supply pins read from a sign-off IR folder
+# (C0_GRID_IR=, by default that of build/signoff/lpc_c0). It reads the routed database of the flow,
+# and is a report of the run record, not one of the own checks above.
+C0_GRID_ODB ?= $(C0_ECO_RESULTS)/6_final.odb
+C0_GRID_IR ?= build/signoff/lpc_c0/ir
+C0_GRID = openroad -python -no_init -exit scripts/clutter_grid.py
+C0_GRID_CASE = $(BUILD)/c0_grid_case
+C0_GRID_FAILS := band-straps stripe-vias
+C0_GRID_WANT_band-straps = VSS has 0 Metal5 straps over the pin-edge band, fewer than 2
+C0_GRID_WANT_stripe-vias = VSS! stripe at x 2335.00 to 2337.81, y 608.58 to 945.04: no Metal4-Metal5 via
+
+.PHONY: c0-clutter-grid c0-clutter-grid-case $(addprefix c0-clutter-grid-fail-,$(C0_GRID_FAILS))
+
+c0-clutter-grid:
+	$(C0_GRID) --odb $(C0_GRID_ODB) --ir $(C0_GRID_IR)
+
+# the report on the routed database, and on two copies of it with one fault each, which must fail
+c0-clutter-grid-case: $(addprefix c0-clutter-grid-fail-,$(C0_GRID_FAILS))
+	$(C0_GRID) --odb $(C0_GRID_ODB)
+	@echo "C0 CLUTTER GRID CASES PASS: the routed grid passing, $(words $(C0_GRID_FAILS)) faults failing as expected"
+
+$(addprefix c0-clutter-grid-fail-,$(C0_GRID_FAILS)): c0-clutter-grid-fail-%:
+	mkdir -p $(C0_GRID_CASE)
+	$(C0_GRID) --odb $(C0_GRID_ODB) --make-case $* --case-out $(C0_GRID_CASE)/$*.odb
+	if $(C0_GRID) --odb $(C0_GRID_CASE)/$*.odb > $(C0_GRID_CASE)/$*.log 2>&1; then \
+	  echo "the clutter-grid report passed the case $*"; exit 1; fi
+	cat $(C0_GRID_CASE)/$*.log
+	grep -qF -- '$(C0_GRID_WANT_$*)' $(C0_GRID_CASE)/$*.log
+	tail -n 1 $(C0_GRID_CASE)/$*.log | grep -qx 'CLUTTER GRID FAIL: 1 problem'

@@ -13,7 +13,8 @@ clock tree. See the [specification](doc/specification.rst), [interface](doc/inte
 ![Floorplan of A0, run r11](doc/images/lpc_a0.png)
 
 *A0 after its hold ECO (run r11): macros in orange, placed cells in blue, the keep-out hatched, drawn
-from the GDS by `make picture`, which draws each revision (doc/images/lpc_a0.png, lpc_b0.png).*
+from the GDS by `make picture`, which draws each revision (doc/images/lpc_a0.png, lpc_b0.png,
+lpc_c0.png).*
 
 ## Status
 
@@ -120,6 +121,7 @@ The run table and records are in [runs/](runs/README.rst).
 | `make b0-tree-whatif`, `b0-tree-report` | B0's clock tree on A0's placed database, and both trees side by side |
 | `make c0-flow`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
 | `make c0-pins-case`, `c0-cts-report` | C0's pin-map comparison with A0's abstract, shown passing and failing, and C0's tree at both corners |
+| `make c0-clutter-grid`, `c0-clutter-grid-case` | vias per stripe, straps over the pin-edge band and IR drop at the pins of C0's clutter store, and the report shown failing |
 | `make b0-tree-branches`, `c0-tree-branches` | register clock latency by clock-gate branch (`BRANCH_ODB_b0=`, `BRANCH_SPEF=` a stem of extracted SPEF) |
 | `make power-activity`, `power-estimate`, `power-classes` | workload activity, power estimate of a database (`ODB=`, `DESIGN=`), class table of a power folder (`DIR=`) |
 | `make latchup`, `latchup-case` | the latch-up deck on a GDS (`LATCHUP_GDS=`), and on its good and uncontacted test windows |
