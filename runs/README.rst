@@ -23,7 +23,8 @@ A dash means the run did not reach that stage.
    B0 tree on r11, "B0's tree rules on A0's placed database", clock tree, (-0.778), (-2.764), (+0.100), \-, \-, \-, 4eb481a
    b0_r01, "stepping B0: gated data registers, smaller tree, its own flow", GDS (ECO), +0.485, 0.00, +0.040, 0, 0, "3,022,383", B0 patches of 48682f2
    r11 and b0_r01 (1.1), "make signoff with the release bars of A0, A1 and B0 from a clean checkout of 50bce47", GDS (ECO and A1; B0 ECO), "+0.286; B0 +0.485", "0.00; 0.00", "+0.025; B0 +0.040", 0, 0, "3,090,677; B0 3,022,383", "4eb481a; B0 patches of 48682f2"
-   c0_r01, "derivative C0 on 3,120 x 1,560 um, its clock balance, five trees", "GDS (ECO), not signed off", "(+0.144, flow extraction)", \-, "(+0.021, fast)", 0, 0, "3,021,249", B0 patches of 48682f2
+   c0_r01, "derivative C0 on 3,120 x 1,560 um, its clock balance, five trees", "GDS (ECO), sign-off without the release bars", +0.144, 0.00, "+0.021 (fast)", 0, 0, "3,021,249", B0 patches of 48682f2
+   b0_r01 and c0_r01 (1.2 part one), "make signoff with the release bars of B0 and C0 from a clean checkout of 394f08b", GDS (ECO), "B0 +0.485; C0 +0.144", "0.00; 0.00", "B0 +0.040; C0 +0.021", 0, 0, "3,022,383; C0 3,021,249", B0 patches of 48682f2
 
 Area is the design area that OpenROAD reports (standard cells, spares and the nine macros, 2,377,284 um2 of
 them). The records that follow give the cause and fix of each run.
@@ -32,6 +33,7 @@ Records: `r01 <r01_trial_placement.rst>`_, `r02 <r02_first_route.rst>`_, `r03 <r
 `r04 <r04_dr_timing.rst>`_, `r05 <r05_clock_advance.rst>`_, `r06 <r06_freeze.rst>`_, `r07 <r07_a1_budget.rst>`_,
 `r08 to r11 <r08_a1_fanout.rst>`_, `r11 base and A1 <r11_a0_base.rst>`_, `r11 timing scripts on sign-off's libraries
 <r11_timing_libraries.rst>`_, `release 1.0.1 <release_1_0_1.rst>`_, `release 1.1 <release_1_1.rst>`_, `B0's tree on A0 <b0_tree_a0.rst>`_,
-`b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_, `B0 second mutant draw <b0_mutants_seed2.rst>`_, `c0_r01 <c0_r01.rst>`_, `extra rules on B0 <extra_rules_b0.rst>`_. Other records: `A1 respin trial on r06
+`b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_, `B0 second mutant draw <b0_mutants_seed2.rst>`_, `c0_r01 <c0_r01.rst>`_, `extra rules on B0 <extra_rules_b0.rst>`_, `release 1.2 <release_1_2.rst>`_,
+`extra rules on B0 and C0 <extra_rules_b0_c0.rst>`_. Other records: `A1 respin trial on r06
 <a1_respin_r06.rst>`_, `XOR trials <xor_r06.rst>`_, `localization <localize_r06.rst>`_. The figures of the
 last whole sign-off run are in ``signoff.csv``, written by ``signoff run --record``.

@@ -25,14 +25,16 @@ SIGNOFF_ARGS=--release` on a clean checkout of 50bce47 gave SIGNOFF PASS for A0 
 sign-off's `record` check found its row of runs/signoff.csv again. signoff/pending holds two rows, both
 under Open: the project's own `overflow_flag` and the `tool:` row `lpc_extra_rules:drc`.
 
-**Derivative C0 passes sign-off without the release bars** (run c0_r01): `signoff run
-signoff/lpc_c0.toml --record` gave SIGNOFF PASS (30 passed) at 97.34 mW on its 3,120 x 1,560 um outline,
-with a register skew of 0.342 ns at the slow corner, and `make c0-own-checks` passed. The run with
-`--release` has not been made, so C0 is not signed off for a release, and release 1.2 is not declared.
+**Derivative C0 passes sign-off with the release bars** (run c0_r01, built again from a clean checkout
+of 394f08b): `make signoff SIGNOFF_REVISIONS="b0 c0" SIGNOFF_ARGS="--release -j 8"` gave SIGNOFF PASS for
+B0 and C0 (31 checks each) and passed the own checks of both, in 3 h 8 min (runs/release_1_2.rst, part
+one). C0 draws 97.34 mW on its 3,120 x 1,560 um outline, with a register skew of 0.342 ns at the slow
+corner. **Release 1.2 is not declared yet:** its second part, the same run of A0 and A1 on 394f08b,
+and the `strmcmp` of A0, A1 and B0 against a rebuild of release 1.1 have not been made.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 26110e9 (no release run) |  |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 26110e9 (release run of 394f08b) |  |
 | core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns | sign-off |
 | hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (fast) | sign-off |
 | register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns | own clock check, `make c0-tree-branches` |
@@ -58,26 +60,22 @@ The run table and records are in [runs/](runs/README.rst).
   behind the kept tie `u_overflow_read_tie`, STATUS[8] reads 0, and nothing more is built (pending row
   `overflow_flag`).
 - The kit's latch-up deck (LU.c, LU.c1) runs flat on one core and has never finished on this die, in
-  three tries of up to 5 h 30 min (pending row `lpc_extra_rules:drc`, a `tool:` row). The project's deck
-  signoff/lpc_latchup.drc stands in through `[decks] own` of signoff/lpc.toml and signoff/lpc_b0.toml.
-  On B0 every other deck of the kit's extra rules, the front-end deck included (3 h 42 min), found no
-  marker (runs/extra_rules_b0.rst); they have not run on C0. Sign-off leaves the extra rules out of a
-  release of over 10,000 cells, so they run on their own. The density rules are not run, as the block
-  carries no metal fill.
+  four tries of up to 5 h 30 min (pending row `lpc_extra_rules:drc`, a `tool:` row). The project's deck
+  signoff/lpc_latchup.drc stands in through `[decks] own` of the sign-off of A0, B0 and C0. Every
+  other deck of the kit's extra rules, the front-end deck included, found no marker on A0, B0 and C0
+  (runs/extra_rules_b0_c0.rst). Sign-off leaves the extra rules out of a release of over 10,000 cells,
+  so they run on their own. The density rules are not run, as the block carries no metal fill.
 - B0's register clock skew at the slow corner is 0.976 ns against A0's 0.500 ns (runs/release_1_1.rst).
   Its gated branches come out up to 0.21 ns early and 0.42 ns late against the ungated tree, because
   the tree's estimate weights long clock wires at about twice their routed resistance, so routing
   speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
   target with it and stays as released.
-- C0 is not signed off for a release. Its sign-off without the release bars passed (runs/c0_r01.rst),
-  but the `--release` run, the kit's extra rules on C0's GDS, and release 1.2 with its clean-checkout
-  run of all four revisions have not been made.
+- Release 1.2 waits on its second part: `make signoff SIGNOFF_REVISIONS="a0 a1"` with the release
+  bars on a clean checkout of 394f08b, and `strmcmp` of A0, A1 and B0 against a rebuild of 50bce47
+  (release 1.1). B0's GDS of 394f08b equals that of 101ad6a, before C0's two hooks were added to B0's
+  scripts (unset for B0), by `strmcmp`.
 - C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
   cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.34 mW against its goal of 99 mW.
-- B0 was rebuilt from its committed scripts at 101ad6a to the ECO figures of release 1.1, but its GDS
-  has not been compared with release 1.1's by `strmcmp` on this machine, and not at all since the
-  clock-balance and clock-layer hooks were added to flow/b0/cts.tcl and route_layers.tcl (unset for
-  B0). A0 and A1 were not rebuilt.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
 - Two mutants survive on every revision: the overflow clear, hidden by the kept tie, and the bank's double
   forwarding hit (`take_copy2_q` with an add-stage hit). The bank proof (`make formal`) fails on the
