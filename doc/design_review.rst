@@ -237,7 +237,10 @@ run records in ``runs/``.
      - The flat clutter store gets Metal5 straps across its Metal4 stripes, joined to Metal4 and
        TopMetal1, with two straps of each net over the VDD! band at its pin edge (flow/pdn.tcl under
        ``LPC_CLUTTER_FACING bottom``).
-     - the grid and ``ir`` checks of C0's sign-off, and the via count per stripe in C0's run record
+     - the grid and ``ir`` checks of C0's sign-off, and ``make c0-clutter-grid`` (vias per stripe,
+       straps over the band, drop at the macro's supply pins; run record c0_r01), shown failing on a
+       copy without the band's VSS straps and one without a stripe's vias by ``make
+       c0-clutter-grid-case``
    * - DR26
      - With the dump stage in the south strip, every net of the 131 dump pins north of the flat clutter
        store goes west past it, up 336 um and east again, about 200 mm of wire with TREADY's path

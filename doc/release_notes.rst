@@ -2,10 +2,39 @@
 Olivaceous-LPC release notes
 ============================
 
-Olivaceous-LPC ships as three revisions on one outline and pin map. A0 and its metal-only respin A1
-are built from the RTL frozen at commit 4eb481a, A1 with the one patch eco/a1.patch, and stepping B0
-from the same RTL with A1's patch and six patches of its own. Each release below names its commit and
+Olivaceous-LPC ships as three revisions on one outline and pin map, with a fourth, derivative C0 on
+a smaller outline, in preparation. A0 and its metal-only respin A1 are built from the RTL frozen at
+commit 4eb481a, A1 with the one patch eco/a1.patch, and stepping B0 and derivative C0 from the same
+RTL with A1's patch and six patches of their own. Each release below names its commit and
 the runs behind its figures, whose records are in runs/.
+
+
+Release 1.2 (in preparation)
+============================
+
+Release 1.2 adds derivative C0: B0's RTL, constraints and function on a 3,120 x 1,560 um outline
+(4,867,200 um2, 20% less die than A0), with the clutter store lying flat at the east end of the
+channel, its own grid over it, the dump stage split by rail, A0's pin map re-spaced on the shorter
+edges, and a clock tree whose gated branches are balanced after the tree (flow/c0/, run record
+c0_r01). It is not declared yet. Its first part, ``make signoff SIGNOFF_REVISIONS="b0 c0"
+SIGNOFF_ARGS="--release -j 8"`` on a clean checkout of 394f08b, gave SIGNOFF PASS for B0 and C0 and
+passed the own checks of both (run record release_1_2); the second part, A0 and A1 on the same commit,
+has not run.
+
+.. csv-table::
+   :header: "class (mW, typical corner, workload)", A0 (r11), B0 (b0_r01), C0 (c0_r01)
+
+   macros, 63.26, 63.26, 63.27
+   "clock tree (buffers, macro chains, gates)", 26.36, 8.54, 9.45
+   flops, 21.38, 18.95, 18.83
+   hold cells, 0.74, 0.73, 0.68
+   other buffers, 1.42, 1.44, 1.54
+   logic, 3.48, 3.50, 3.58
+   total, 116.64, 96.42, 97.34
+
+C0's register clock skew at the slow corner is 0.342 ns, against A0's 0.500 ns and B0's 0.976 ns; the
+balance costs C0 0.91 mW of clock power over B0. The kit's extra DRC rules found no marker on C0 in any
+deck that finished, the front-end deck included (run record extra_rules_b0_c0).
 
 
 Release 1.1
@@ -16,9 +45,9 @@ Release 1.1 is commit 50bce47. It adds stepping B0 to release 1.0.1: its RTL pat
 (signoff/lpc_b0.toml), own checks (``make b0-own-checks``) and views (views/b0/). It also adds the
 project's latch-up deck to the sign-off of A0 and B0. A0 and A1 are built by the same RTL, scripts and
 flow settings as in release 1.0.1, and their GDS files are the same layouts. The hand-off adds B0's
-GDS and views to those of release 1.0.1. Later commits change only records and documents, apart from
-the locked limits of the derivative C0 (signoff/lpc_c0.limits.toml, commit 6195fc3), which no released
-configuration includes.
+GDS and views to those of release 1.0.1. The commits after it add derivative C0 for release 1.2
+(below); of the released revisions' scripts they change only B0's, by two settings that C0 sets and
+B0 leaves unset, and B0 rebuilt after them gives release 1.1's layout by ``strmcmp``.
 
 Sign-off of A0, A1 and B0
 -------------------------

@@ -52,7 +52,8 @@ and the `strmcmp` of A0, A1 and B0 against a rebuild of release 1.1 have not bee
 | base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  |  | `make xor` |
 | power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | 97.34 mW | sign-off |
 
-The run table and records are in [runs/](runs/README.rst).
+The run table and records are in [runs/](runs/README.rst), and the power of A0, B0 and C0 by class
+(macros, clock tree, flops, hold cells, other buffers, logic) in the release notes, section Release 1.2.
 
 ## Open
 
