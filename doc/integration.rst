@@ -730,23 +730,24 @@ The block carries no metal fill, and the kit's density rules were not run on it.
 are left to the chip, which must fill the block's area and run the density rules on the merged
 layout.
 
-Sign-off ran the kit's main DRC rules on the GDS of A0, A1 and B0 in the release 1.1 run, and found
-no marker. The whole sign-off run leaves the kit's extra rules out, as a release of a design of over
+Sign-off ran the kit's main DRC rules on the GDS of A0, A1 and B0 in the release 1.1 run, and on
+the GDS of B0 and C0 in the first part of the release 1.2 run, and found no marker. The whole sign-off run leaves the kit's extra rules out, as a release of a design of over
 10,000 cells does, and they run on their own with
 ``signoff run signoff/lpc_extra_rules.toml --only drc``.
 
-============================= ================================= ============================
-extra decks                   A0 and A1 (release 1.0.1 and 1.1) B0 (release 1.1)
-============================= ================================= ============================
-four of the six               no marker                         no marker
-front end                     no marker                         no marker (3 h 42 min)
-latch-up rules LU.c and LU.c1 not finished after five hours     not finished after 4 h 42 min
-============================= ================================= ============================
+============================= ================================= ================================= =============================
+extra decks                   A0 and A1 (release 1.0.1 and 1.1) B0 (releases 1.1 and 1.2)         C0 (release 1.2)
+============================= ================================= ================================= =============================
+four of the six               no marker                         no marker                         no marker
+front end                     no marker                         no marker (3 h 42 and 3 h 57 min) no marker (2 h 11 min)
+latch-up rules LU.c and LU.c1 not finished after five hours     not finished after 5 h 12 min     not finished after 5 h 13 min
+============================= ================================= ================================= =============================
 
 The kit's latch-up deck runs flat on one core, and runs on A0 alone had not finished after 5 h 30 min,
 nor after 5 h 18 min in a second run. The block's own deck of the same two rules
 (signoff/lpc_latchup.drc, written from the kit's layout rules and run in tiles) runs inside the
-sign-off of A0 and B0, and found no marker on either in the release 1.1 run.
+sign-off of A0, B0 and C0, and found no marker on A0 and B0 in the release 1.1 run, nor on B0 and C0
+in the release 1.2 run.
 
 
 Fast corner

@@ -89,5 +89,11 @@ Part two: A0 and A1
 -------------------
 
 Not yet run. It takes ``make signoff SIGNOFF_REVISIONS="a0 a1" SIGNOFF_ARGS="--release -j 8"`` on a
-clean clone of 394f08b, and ``strmcmp`` of its A0 and A1 GDS against a rebuild of 50bce47 (``make
-final``, ``make eco``, ``make a1-synth a1``), which was started at 03:12 after B0's.
+clean clone of 394f08b, and ``strmcmp`` of its A0 and A1 GDS against those of release 1.1's commit.
+
+For that comparison, ``make final``, ``make eco`` and ``make a1-synth a1`` ran on the clean clone of
+50bce47 from 03:12 to 04:10 (59 min, 8 flow threads). Its ECO repeated releases 1.0.1 and 1.1 to the
+last digit (``eco after func fast setup 1.1014 hold 0.0248``), and the A1 respin used the same three
+spares (``a1 spares used: spare_30_12_or2 (sg13g2_or2_1), spare_30_12_inv (sg13g2_inv_1),
+spare_1_10_tiehi (sg13g2_tiehi)``). Its A0 and A1 GDS, and its B0 GDS from above, are kept in the
+working build only, and must be rebuilt the same way if it is lost.

@@ -30,7 +30,8 @@ of 394f08b): `make signoff SIGNOFF_REVISIONS="b0 c0" SIGNOFF_ARGS="--release -j 
 B0 and C0 (31 checks each) and passed the own checks of both, in 3 h 8 min (runs/release_1_2.rst, part
 one). C0 draws 97.34 mW on its 3,120 x 1,560 um outline, with a register skew of 0.342 ns at the slow
 corner. **Release 1.2 is not declared yet:** its second part, the same run of A0 and A1 on 394f08b,
-and the `strmcmp` of A0, A1 and B0 against a rebuild of release 1.1 have not been made.
+and the `strmcmp` of its A0 and A1 against a rebuild of release 1.1 have not been made. B0 of 394f08b
+equals B0 rebuilt from release 1.1's commit by `strmcmp`.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -61,7 +62,7 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   behind the kept tie `u_overflow_read_tie`, STATUS[8] reads 0, and nothing more is built (pending row
   `overflow_flag`).
 - The kit's latch-up deck (LU.c, LU.c1) runs flat on one core and has never finished on this die, in
-  four tries of up to 5 h 30 min (pending row `lpc_extra_rules:drc`, a `tool:` row). The project's deck
+  every try, the longest 5 h 30 min (pending row `lpc_extra_rules:drc`, a `tool:` row). The project's deck
   signoff/lpc_latchup.drc stands in through `[decks] own` of the sign-off of A0, B0 and C0. Every
   other deck of the kit's extra rules, the front-end deck included, found no marker on A0, B0 and C0
   (runs/extra_rules_b0_c0.rst). Sign-off leaves the extra rules out of a release of over 10,000 cells,
@@ -72,9 +73,9 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
   target with it and stays as released.
 - Release 1.2 waits on its second part: `make signoff SIGNOFF_REVISIONS="a0 a1"` with the release
-  bars on a clean checkout of 394f08b, and `strmcmp` of A0, A1 and B0 against a rebuild of 50bce47
-  (release 1.1). B0's GDS of 394f08b equals that of 101ad6a, before C0's two hooks were added to B0's
-  scripts (unset for B0), by `strmcmp`.
+  bars on a clean checkout of 394f08b, and `strmcmp` of its A0 and A1 against a rebuild of 50bce47
+  (release 1.1). B0 of 394f08b, with C0's two hooks in B0's scripts (unset for B0), equals B0 rebuilt
+  from 50bce47 by `strmcmp` (runs/release_1_2.rst).
 - C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
   cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.34 mW against its goal of 99 mW.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
