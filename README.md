@@ -7,7 +7,8 @@ accumulates them into 64 range gates in four SRAM banks. At the end of each code
 clutter estimate and sends the 4,096 sums on a 256-bit AXI4-Stream. Revision A0 ignores the stream's
 TREADY. A1, a metal-only respin of A0 built from its spares, holds the dump while TREADY is low.
 Stepping B0 has A1's function on A0's outline and pins, with clock-gated data registers and a smaller
-clock tree. See the [specification](doc/specification.rst), [interface](doc/interface.rst),
+clock tree. Derivative C0 is B0 on a 20% smaller outline of 3,120 x 1,560 um, with the clutter store
+lying flat in the channel and its gated clock branches balanced. See the [specification](doc/specification.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst).
 
 ![Floorplan of A0, run r11](doc/images/lpc_a0.png)
