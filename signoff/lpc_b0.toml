@@ -19,7 +19,8 @@ figure = "power_mw"
 max = 99
 
 # own benches: the held-product check of the gated multiplier over the workload and the reset runs,
-# core resets while a remote beat waits in its gated slot, and counter saturation
+# core resets while a remote beat waits in its gated slot, counter saturation, and the pairing limits
+# (a lost remote marker beat, lost start beats with backlogged and with real-time sources)
 [[extra_bench]]
 top = "lpc_tb"
 files = ["tb/lpc_tb_if.sv", "tb/lpc_reference.sv", "tb/lpc_tb_pkg.sv", "tb/lpc_tb.sv", "tb/lpc_b0_product_check.sv"]
@@ -32,7 +33,7 @@ top = "lpc_b0_tb"
 files = ["tb/lpc_tb_if.sv", "tb/lpc_reference.sv", "tb/lpc_tb_pkg.sv", "tb/lpc_b0_tb_pkg.sv", "tb/lpc_b0_tb.sv", "tb/lpc_b0_product_check.sv"]
 defines = ["LPC_REVISION=2"]
 timescale = "1ns/1ps"
-plusargs = ["+test=remote_reset", "+test=saturation"]
+plusargs = ["+test=remote_reset", "+test=saturation", "+test=lost_remote_marker", "+test=backlog_lost_start", "+test=paced_lost_starts"]
 
 # hand-off views, built by make views-b0 and compared with the committed copies
 [[rebuilt]]
