@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
 They worked concrete cases through it (ordinary operation, limits, errors and mode changes, and the
 budgets) and reported the faults that they could show, DR1 to DR13. A second reading of the plan
 against the hand-off sheet, with nothing run, gave five more cases, DR14 to DR18. The plan for stepping B0 was reviewed in the same way, which gave
-DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR27. Every fix below is in the Olivaceous-LPC
+DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR27. DR28 and DR29
+are gaps in the fixes of DR16 and DR15 that were shown at the ports with legal input after release 1.2's
+layouts, and DR30 is a case worked through the first form of the DR29 fix. Every fix below is in the Olivaceous-LPC
 specification. Bench runs are named as in its section Verification, and layout items are covered by
 run records in ``runs/``.
 
@@ -259,3 +261,30 @@ run records in ``runs/``.
      - C0's limits lock ``ir_drop_pct = 2.0``. The released limits keep 3%, and the integration notes
        say which bar sign-off applied and that A0's and B0's drops are within the 2% share.
      - the ``ir`` check of C0's sign-off at 2%
+   * - DR28
+     - The remote beat with TUSER[1] is lost and no remote beat comes in the blanking. The local marker
+       beat waits alone in its slot in ALIGNED until the remote's next pulse start, and the dump ends
+       2,468 cycles after it, 1,037 cycles into the next receive window.
+     - high
+     - From B0 a lone local marker beat in ALIGNED waits at most 160 cycles and is then dropped as by
+       rule 3 (interface, section Pairing, rule 6). Its dump ends 1,196 cycles after it. A0 and A1 keep
+       the fault.
+     - B0 bench run ``lost_remote_marker``, ``make b0-pairing-case``
+   * - DR29
+     - Both sources backlogged and the remote start beat of a pulse lost. The local start beat times out,
+       and the drops of the rest of its pulse time out the remote's next start beat, so the sites time
+       each other out at every pulse start and the next code cycle gives no dump.
+     - high
+     - From B0 the timed-out site's drops of the rest of its pulse are not counted toward the other
+       site's wait (interface, section Pairing, rule 2). A0 and A1 keep the fault.
+     - B0 bench run ``backlog_lost_start``, ``make b0-pairing-case``
+   * - DR30
+     - With the first form of the DR29 fix, which stopped the count until the timed-out site took its
+       next start beat, losing the remote start beat of pulse 1 and the local one of pulse 2 paired
+       local pulse 3 with remote pulse 2, and the sites stayed one pulse apart for good.
+     - high
+     - The timed-out site is counted as behind by the other site's drops less its own, so its drops
+       count again once it has caught up, and the count runs on through a second timeout of the same
+       site.
+     - B0 bench runs ``backlog_lost_start`` and ``paced_lost_starts`` (double losses at one site and
+       at both)

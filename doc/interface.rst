@@ -5,10 +5,11 @@ Olivaceous-LPC interface
 The block takes two AXI4-Stream site streams on the west edge, sends a 256-bit AXI4-Stream of
 correlation sums on the east edge and has an AXI4-Lite register slave on the north edge. Everything
 here is seen at the ports of ``lpc``, and the bench and the reference model are written from it.
-How the block is built is in the Olivaceous-LPC specification. Three revisions share these ports.
-A0 ignores the dump stream's TREADY, A1 (a metal-only respin of A0) honours it, and the full-layer
-stepping B0 behaves exactly as A1 at every port, with its own value in the ID register. Where this
-document names A1 alone, B0 does the same.
+How the block is built is in the Olivaceous-LPC specification. Four revisions share these ports.
+A0 ignores the dump stream's TREADY, and A1 (a metal-only respin of A0) honours it. The full-layer
+stepping B0 and the derivative C0 behave as A1 at every port, with their own value in the ID register
+and with the two pairing limits of section Pairing that A0 and A1 lack. Where this document names A1
+alone, B0 and C0 do the same.
 
 
 Ports
@@ -231,9 +232,16 @@ after a core reset.
    site's drop counter. A beat with TUSER[0] waits in its slot. When both slots hold such a beat they
    form a pair and the state becomes ALIGNED.
 2. A waiting start beat is dropped, and counted, once the other site has dropped 16 beats while it
-   waited. Its site then drops its beats up to its next start beat, and that pulse is skipped. A
-   skipped pulse still counts in the code index, so the later pulses of the code cycle keep their
-   codes.
+   waited. A drop of the other site in the cycle in which the start beat begins to wait, such as the
+   drop of rule 3, is one of the 16. Its site then drops its beats up to its next start beat, and
+   that pulse is skipped. From the timeout the site is 16 beats behind the other, one more for each
+   later drop of the other site and one less for each of its own drops other than a timed-out start
+   beat, until it has caught up or a pair forms. While it is behind, its drops are not counted
+   toward the wait of the other site's start beat, and a later timeout of its own start beat leaves
+   the count running. With pulses of equal length at the two sites it catches up at the end of the
+   skipped pulse, so the sites pair again at the next pulse start whatever backlog the sources hold,
+   and a second lost start beat at either site is still found by this rule. A skipped pulse still
+   counts in the code index, so the later pulses of the code cycle keep their codes.
 3. In ALIGNED the two slots pair one for one. If exactly one of them carries TUSER[0], the state
    becomes SEEK and rule 1 applies to both slots, so the beat without the start bit is dropped and
    the start beat waits.
@@ -242,11 +250,27 @@ after a core reset.
 5. A dropped local beat that carries TUSER[1] still raises the code-cycle end, with its TUSER[2]. A
    code cycle that ends this way is dumped without that beat's products. TUSER[1] on a dropped remote
    beat has no effect.
+6. In ALIGNED a local beat with TUSER[1] and without TUSER[0] waits at most 160 cycles for its
+   remote partner. With the local beat taken at edge M, the marker pair forms if the remote beat is
+   taken at or before edge M + 160, so the remote stream may lag the local one by up to 160 cycles.
+   Otherwise the local beat is dropped as by rule 3, which ends the code cycle by rule 5. A remote
+   beat that comes later is taken after the dump, dropped in SEEK and counted, and its TUSER[1] has
+   no effect.
+
+A0 and A1 lack the limit of rule 6 and count every drop of the skipping site in rule 2, and so do
+the layouts of B0 in release 1.1 and of B0 and C0 in release 1.2, which were built before these
+rules. In them a lost remote marker beat keeps the local one waiting until the remote's next beat,
+which is normally the start of the next pulse, so the dump runs into the next receive window. After
+a lost start beat, sources that keep TVALID high with 16 or more beats queued at each site time each
+other out at every pulse start, until a pause of the sources or a core reset lets them meet again.
 
 A pair is accepted at the edge at which its later beat is taken. The site streams are not ready
-during a core reset, during the sweep that follows it, and from the acceptance of the pair that ends
-a code cycle (or the drop of the local beat that ends it) until the last beat of the dump has been
-transferred. Otherwise the timing of TREADY is free. At full fan-out a pair is accepted every 160
+during a core reset, during the sweep that follows it, and from the end of a code cycle until the
+last beat of its dump has been transferred. A code cycle that ends with a pair takes no beat after
+the edge at which the pair is accepted. One that ends with a dropped local beat takes no beat after
+the edge at which the beat that decides the drop is taken, which is the local beat itself in SEEK
+and the other site's next beat in ALIGNED. At the limit of rule 6 no beat is taken after edge
+M + 160. Otherwise the timing of TREADY is free. At full fan-out a pair is accepted every 160
 cycles when both sources keep TVALID high, and the bench prints the longest interval as
 ``pair_interval_cycles`` (at most 160).
 
@@ -337,8 +361,15 @@ Timing
 
 The dump starts after the last update of the pair that ends the code cycle. Its first TVALID comes
 at most 6 cycles after its first bank read, and beats then follow on consecutive cycles. The last
-beat is transferred at most 1,198 cycles after the acceptance of the marker pair (limit 1,200),
-leaving out cycles in which A1 holds a beat. The bench prints this count as ``dump_cycles``.
+beat is transferred at most 1,198 cycles after the acceptance of the marker pair, or of the dropped
+local beat that carried the marker (limit 1,200), leaving out cycles in which A1 holds a beat. The
+bench prints this count as ``dump_cycles``.
+
+Counted from the edge M at which the local marker beat is taken, a marker pair whose remote beat
+is taken L cycles later (rule 6, at most 160) ends its dump by M + L + 1,198, and by M + L + 1,102
+with the marker at n >= 78 as in normal radar timing. A local marker beat dropped at the limit of
+rule 6 ends its dump 1,196 cycles after M. Both lie inside the 1,272-cycle blanking that follows
+the last sample period.
 
 In A0 ``m_dump_tready`` is not read. TVALID is high on 1,024 consecutive cycles, and each of them is a
 transfer. The packetizer must accept every beat.
@@ -371,7 +402,7 @@ The register slave is AXI4-Lite with 32-bit data and an 8-bit byte address, on `
    * - 0x00
      - ID
      - RO
-     - 0x4C504300 (``LPC``) plus the revision in [7:0], 0x00 in A0, 0x01 in A1 and 0x02 in B0
+     - 0x4C504300 (``LPC``) plus the revision in [7:0], 0x00 in A0, 0x01 in A1 and 0x02 in B0 and C0
    * - 0x04
      - STATUS
      - RO
@@ -384,19 +415,19 @@ The register slave is AXI4-Lite with 32-bit data and an 8-bit byte address, on `
    * - 0x0C
      - LOC_DROPS
      - RO
-     - [15:0] dropped local beats, saturating at 0xFFFF
+     - [15:0] dropped local beats, saturating at 0xFFFF, and [31:16] read 0
    * - 0x10
      - REM_DROPS
      - RO
-     - [15:0] dropped remote beats, saturating at 0xFFFF
+     - [15:0] dropped remote beats, saturating at 0xFFFF, and [31:16] read 0
    * - 0x14
      - MISMATCHES
      - RO
-     - [15:0] pairs that disagreed on TUSER[1], saturating at 0xFFFF
+     - [15:0] pairs that disagreed on TUSER[1], saturating at 0xFFFF, and [31:16] read 0
    * - 0x18
      - DUMPS
      - RO
-     - [15:0] completed dumps, wrapping
+     - [15:0] completed dumps, wrapping, and [31:16] read 0
    * - 0x80 + 4c
      - CODE[c], c = 0 to 31
      - RW
@@ -410,7 +441,8 @@ bit     name              set while
 2       accumulating      pairs are accumulated (from a pulse start to the code-cycle end)
 3       dumping           a dump runs, from its start to the transfer of its last beat
 4       clutter_valid     a capture has completed since the core reset
-8       overflow          a sum has overflowed since the last clear (A0 reads 0)
+8       overflow          a sum has overflowed since the last clear, but reads 0 in every revision
+                          until the flag is approved
 ======= ================= =========================================================================
 
 All other STATUS bits read 0. Addresses 0x1C to 0x7C are unmapped. An access to an unmapped address
@@ -418,8 +450,15 @@ gets SLVERR, a write there has no effect and a read returns 0. A write to a read
 OKAY and has no effect. A byte lane whose WSTRB bit is 0 is not written, so a CODE row needs
 WSTRB[1:0] and a CLEAR needs WSTRB[0].
 
-Counters and status bits live in the core on ``clk``. DUMPS counts up at the transfer of a dump's
-last beat. The counters, the overflow bit and the clutter-valid bit are cleared by a core reset.
+Counters and status bits live in the core on ``clk``. LOC_DROPS, REM_DROPS and MISMATCHES count at the
+``clk`` edge after the edge at which the beat that decides the drop or the pair is taken. A start beat
+dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the sixteenth drop.
+DUMPS counts up at the transfer of a dump's last beat. The counters, the overflow bit and the
+clutter-valid bit are cleared by a core reset.
+
+``synced`` and ``accumulating`` change at the ``clk`` edge after the acceptance of the pair, or the
+drop, that changes them. ``dumping`` rises with the dump's first bank read. ``sweeping`` falls three
+cycles before the site streams are ready again after a core reset.
 
 Write and read channels
 -----------------------
@@ -522,8 +561,9 @@ Where requests meet
      - Transactions complete. A read returns the value that the core holds in the cycle that ends
        with the AR handshake edge, which is the reset value from the third cycle of the reset on.
    * - a register reset during accumulation or a dump
-     - The core goes on. The running pulse keeps its latched row, and the next pulse start takes the
-       zero row.
+     - The core goes on. The running pulse keeps its latched row. A pulse whose start pair is accepted
+       before the reset's first ``axil_clk`` edge keeps the old row, and one accepted at or after it
+       takes the zero row.
    * - a clear command meeting an event
      - The clear acts in the one core cycle that starts at the ``axil_clk`` edge where BVALID rises
        (``axil_clk_en`` is low in that cycle). Events before it are erased. An event in that cycle
@@ -547,7 +587,12 @@ Where requests meet
        realigns them with one beat dropped. A lost start beat makes the other site's start beat wait,
        and rule 2 drops it after 16 dropped beats, so that pulse is skipped. The skipped pulse moves
        the code index on by one (at the drop of the timed-out start beat), so the later pulses of
-       that code cycle are decoded with the codes they were sent with.
+       that code cycle are decoded with the codes they were sent with. The sites pair again at the
+       next pulse start, with any backlog in the sources (A0 and A1: only with a backlog below 16
+       beats, section Pairing).
    * - a lost beat that carried the code-cycle end
      - A lost local marker beat is not seen, and the code cycle runs on into the next pulses until the
-       next local TUSER[1]. A dropped local marker beat still ends the code cycle (rule 5).
+       next local TUSER[1]. A dropped local marker beat still ends the code cycle (rule 5). A lost
+       remote marker beat leaves the local one alone in its slot, and rule 6 drops it 160 cycles
+       after it was taken, so the dump ends inside the blanking (A0 and A1: at the remote's next
+       beat).

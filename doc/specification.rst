@@ -25,11 +25,15 @@ per baud, with I in the low half and Q in the high half. TUSER bit 0 marks the f
 pulse's receive window, bit 1 the last pair of a code cycle and bit 2, together with bit 1, a
 clutter cycle. The ingress (``lpc_ingress``) keeps one beat of each site in a register slot and
 pairs the two slots. Pairs align on the pulse-start bit, so a reset or a lost beat on one side
-skews the pairs for one pulse at most. Two rules keep a lost beat from doing more harm. A start
+skews the pairs for one pulse at most. Three rules keep a lost beat from doing more harm. A start
 beat that has waited while the other site dropped 16 beats is dropped too, so that a lost start beat
-cannot lock the sites one pulse apart. A dropped local beat that carries TUSER[1] still ends the code
-cycle, so that a lost remote beat in the last pulse cannot suppress the dump. The full pairing rules
-are given in the interface document, section Site streams.
+cannot lock the sites one pulse apart. The drops with which its site then skips the rest of that
+pulse are not counted against the other site's next start beat, so sources with any backlog meet
+again at the next pulse. A dropped local beat that carries TUSER[1] still ends the code cycle, so
+that a lost remote beat in the last pulse cannot suppress the dump, and in ALIGNED a local marker
+beat waits at most 160 cycles for its remote partner, so that a lost remote marker beat cannot hold
+the dump past the blanking. A0 and A1 lack the last limit and count the skip drops. The full pairing
+rules are given in the interface document, section Site streams.
 
 The ingress accepts a pair only when the sequencer can start on it at most two cycles later, so no
 pair waits inside the block. The sample index ``n`` counts pairs from 0 at the pulse-start pair and
@@ -154,7 +158,8 @@ two pair acceptances over the full fan-out part of a saturated run as ``pair_int
 which must be at most 160.
 
 Pairs with n below 15 or above 63 have fewer updates and take fewer cycles, because groups without
-a valid gate are skipped.
+a valid gate are skipped. A pair takes one cycle per update group, and two cycles when it has none
+(n above 78).
 
 
 Pipeline and the dump bound
@@ -196,6 +201,18 @@ The bench prints ``dump_cycles``, counted from the acceptance edge of the marker
 dropped local beat that carried the marker) to the transfer edge of the last beat. From revision A1
 it leaves out the cycles in which a beat is held by TREADY. A receiver that holds the stream for 64
 cycles per dump therefore ends the dump by cycle 1,262, which is still inside the blanking.
+
+The remote beat of the marker pair may come after the local one, and the blanking runs from the
+local site's last sample. From B0 on, a local marker beat taken at edge M waits alone in its slot up
+to edge M + 160, one sample period. If the remote beat is taken by then the pair forms at M + L and
+its dump ends by M + L + 1,198, or near M + L + 1,102 in normal radar timing. Otherwise the ingress
+drops the local beat at edge M + 161 and the remote stream takes no beat after edge M + 160. The
+sequencer is free by then, since the ready register let the local beat in only when it could start a
+pair, so the dump reads follow the drop at once and the last beat is transferred at M + 1,196. The
+local site's next beat comes at M + 1,432 at the earliest (160 cycles of the last sample period and
+1,272 of blanking), so each case ends inside the blanking. The limit is one sample period. It keeps
+the dropped case within the bound of 1,198 cycles from M, and a remote stream that lags by up to a
+whole sample still forms its marker pair.
 
 
 Banks and forwarding
@@ -668,6 +685,11 @@ setup is 0.33 to 0.40 ns longer than that of REN.
 The overflow detectors, their OR, the sticky bit and the kept tie ``u_overflow_read_tie`` on the read
 leg stay as in A0, so that a metal-only change of B0 can still turn the flag on.
 
+The ingress has the two pairing limits that A0 and A1 lack (``eco/b0/07-pairing-limits.patch``). An
+8-bit counter drops a lone local marker beat in ALIGNED after 160 cycles, and the remote ready register
+closes one cycle ahead of that drop. An 8-bit count of how far a timed-out site is behind the other
+keeps its skip drops out of the other site's wait count until it has caught up. The interface document, section Pairing, gives both as rules 2 and 6.
+
 Clock gates
 -----------
 
@@ -845,15 +867,35 @@ first runs ``workload``, ``resets``, ``reset_lag`` and ``tready_reset`` with a c
 sequencer (``tb/lpc_b0_product_check.sv``). For every group issued without a new product, it checks
 that the held product is of the same type and lag and of the operands that the group itself would
 read, that ``product_valid`` comes three cycles after ``issue_product``, and that the decode's product
-is a · conj(b) of the group's own operands. The second (``tb/lpc_b0_tb.sv``) has two runs.
+is a · conj(b) of the group's own operands. The second (``tb/lpc_b0_tb.sv``) has five runs.
 
-================= ========================================================================================
-run               what it exercises
-================= ========================================================================================
-``remote_reset``  the remote stream 20 cycles ahead, and a core reset while its beat waits in the gated
-                  slot, once with a mid-pulse beat and once with a pulse-start beat
-``saturation``    LOC_DROPS, REM_DROPS and MISMATCHES driven to 0xFFFF, where they must hold
-================= ========================================================================================
+====================== ===================================================================================
+run                    what it exercises
+====================== ===================================================================================
+``remote_reset``       the remote stream 20 cycles ahead, and a core reset while its beat waits in the
+                       gated slot, once with a mid-pulse beat and once with a pulse-start beat
+``saturation``         LOC_DROPS, REM_DROPS and MISMATCHES driven to 0xFFFF, where they must hold
+``lost_remote_marker`` sources at the sample rate with the blanking between code cycles, and the remote
+                       marker beat lost, sent 300 cycles late, sent at edge M + 160 and offered for M +
+                       161, and a remote stream 100 cycles behind, each with its dump bound counted from
+                       the local marker beat
+``backlog_lost_start`` sources that keep TVALID high with every beat queued, and the start beat of pulse 1
+                       lost at either site, the remote start beat of pulse 1 and the local one of pulse 2
+                       lost, and the remote start beats of pulses 1 and 2 lost, each followed by a whole
+                       code cycle
+``paced_lost_starts``  the two double losses of ``backlog_lost_start`` with sources at the sample rate
+====================== ===================================================================================
+
+The last three runs check the pairing limits of B0 (interface document, section Pairing, rules 2 and
+6). The released reference model pairs by A0's rules, in its functions ``settle`` (lines 162 to 190
+of ``tb/lpc_reference.sv``, no limit on a lone local marker beat) and ``drop`` (lines 209 to 222,
+every drop counts toward a waiting start beat), and it times a dump that a dropped local marker beat
+starts from the drop rather than from that beat's acceptance (line 214). The B0 bench therefore
+derives a reference that adds the two limits after each cycle and counts ``dump_cycles`` from the
+local marker beat. ``make b0-pairing-case`` builds B0 without ``eco/b0/07-pairing-limits.patch`` and
+with it, and passes only if ``lost_remote_marker`` and ``backlog_lost_start`` fail without the patch
+and all three runs pass with it. ``paced_lost_starts`` also passes without the patch, since sources
+at the sample rate drain their backlog before the next start beat.
 
 Model checking
 --------------
