@@ -427,16 +427,18 @@ package lpc_b0_tb_pkg;
                      model.drops[LOCAL], model.drops[REMOTE], model.mismatches));
     endtask
 
-    // The remote start beat of pulse 1 and the start beat of pulse 2 at site `second` are lost. The
-    // local start beat of pulse 1 times out on 16 remote drops, and the local drops of the rest of
-    // pulse 1 do not count toward a remote start beat's wait. With the local start beat of pulse 2
-    // lost, the remote start beat of pulse 2 times out on 16 local drops of pulse 2. With the remote
-    // one lost, the local start beat of pulse 2 times out on 16 remote drops, and with backlogged
-    // sources the local site is then still behind, so the count runs on from that of pulse 1. Either
-    // way the sites pair again at pulse 3 with code 3. With `period` at 0 both sources hold TVALID
-    // high with every beat queued, otherwise each site offers a beat every `period` cycles and holds
-    // it while TREADY is low. A code cycle of three pulses follows.
-    task double_lost_start_case(string name, longint period, int second);
+    // The start beat of pulse 1 at site `first` and the start beat of pulse 2 at site `second` are
+    // lost. The other site's start beat of pulse 1 times out on 16 drops at site `first`, and the
+    // drops of the rest of pulse 1 at the timed-out site do not count toward the wait of a start beat
+    // at site `first`. With the two start beats of pulse 2 lost at different sites, the start beat of
+    // pulse 2 at site `first` times out on 16 drops of pulse 2 at the other site. With both lost at
+    // site `first`, the other site's start beat of pulse 2 times out on 16 drops at site `first`, and
+    // with backlogged sources the timed-out site is then still behind, so the count runs on from
+    // that of pulse 1. Either way the sites pair again at pulse 3 with code 3. With `period` at 0
+    // both sources hold TVALID high with every beat queued, otherwise each site offers a beat every
+    // `period` cycles and holds it while TREADY is low. A code cycle of three pulses follows.
+    task double_lost_start_case(string name, longint period, int first, int second);
+      int other = 1 - first;
       int first_dump = dumps_checked;
       int first_timeout = mended.timeouts.size();
       int drops[2];
@@ -456,25 +458,28 @@ package lpc_b0_tb_pkg;
       queued[REMOTE] = source_queue[REMOTE].size();
 
       // drops between the timeouts, drops in all and the owed count after each timeout
-      // With the remote start beat of pulse 2 lost, the backlogged remote site has dropped 16 beats
-      // of pulse 2 before the local start beat of pulse 2 comes, so its wait takes the next 16, and
-      // the local site owes 16 more at that timeout.
-      if (second == LOCAL) begin
-        gap = '{55, 24};
+      // With both start beats of pulse 2 lost at site `first`, the backlogged site `first` has
+      // dropped 16 beats of pulse 2 before the other site's start beat of pulse 2 comes, so its wait
+      // takes the next 16, and the other site owes 16 more at that timeout.
+      if (second != first) begin
+        gap[other] = 55;
+        gap[first] = 24;
         total = '{79, 79};
         owed = '{16, 16};
       end else begin
-        gap = '{40, period > 0 ? 39 : 55};
-        total = '{80, 78};
+        gap[other] = 40;
+        gap[first] = period > 0 ? 39 : 55;
+        total[other] = 80;
+        total[first] = 78;
         owed = '{16, period > 0 ? 16 : 32};
       end
 
       if (period > 0) pace_time = cycle + 20;
       pulse_time = pace_time;
       push_cycle(4, 40, 0, period);
-      source_queue[REMOTE].delete(queued[REMOTE] + 40);
-      if (second == LOCAL) source_queue[LOCAL].delete(queued[LOCAL] + 80);
-      else source_queue[REMOTE].delete(queued[REMOTE] + 79);
+      source_queue[first].delete(queued[first] + 40);
+      if (second != first) source_queue[second].delete(queued[second] + 80);
+      else source_queue[second].delete(queued[second] + 79);
       if (period > 0) pace_time += BLANKING;
       push_cycle(3, 40, 0, period);
       wait_idle();
@@ -501,19 +506,20 @@ package lpc_b0_tb_pkg;
         fail($sformatf("case %s: the start pair of pulse 3 was accepted %0d cycles after its beats were due", name,
                        restart - (pulse_time + 120 * period)));
 
-      // the local timeout in pulse 1, then the timeout of the start beat of pulse 2 at the other site
+      // the two timeouts, at the sites other than `first` and `second`
       if (mended.timeouts.size() - first_timeout != 2) begin
         fail($sformatf("case %s: %0d start beats timed out, expected 2", name, mended.timeouts.size() - first_timeout));
         return;
       end
       skips[0] = mended.timeouts[first_timeout];
       skips[1] = mended.timeouts[first_timeout + 1];
-      if (skips[0].site != LOCAL || skips[1].site != 1 - second)
-        fail($sformatf("case %s: the %s and then the %s start beat timed out, expected local and %s", name,
-                       site_name(skips[0].site), site_name(skips[1].site), site_name(1 - second)));
-      if (skips[0].drops[LOCAL] - drops[LOCAL] != 1 || skips[0].drops[REMOTE] - drops[REMOTE] != 16)
-        fail($sformatf("case %s: the first timeout came at %0d local and %0d remote drops, expected 1 and 16", name,
-                       skips[0].drops[LOCAL] - drops[LOCAL], skips[0].drops[REMOTE] - drops[REMOTE]));
+      if (skips[0].site != other || skips[1].site != 1 - second)
+        fail($sformatf("case %s: the %s and then the %s start beat timed out, expected %s and %s", name,
+                       site_name(skips[0].site), site_name(skips[1].site), site_name(other), site_name(1 - second)));
+      if (skips[0].drops[other] - drops[other] != 1 || skips[0].drops[first] - drops[first] != 16)
+        fail($sformatf("case %s: the first timeout came at %0d %s and %0d %s drops, expected 1 and 16", name,
+                       skips[0].drops[other] - drops[other], site_name(other), skips[0].drops[first] - drops[first],
+                       site_name(first)));
       if (skips[1].drops[LOCAL] - skips[0].drops[LOCAL] != gap[LOCAL]
           || skips[1].drops[REMOTE] - skips[0].drops[REMOTE] != gap[REMOTE])
         fail($sformatf("case %s: the second timeout came %0d local and %0d remote drops after the first, expected %0d and %0d",
@@ -546,8 +552,10 @@ package lpc_b0_tb_pkg;
       wait_idle();
       lost_start_case(REMOTE);
       lost_start_case(LOCAL);
-      double_lost_start_case("backlog", 0, LOCAL);
-      double_lost_start_case("backlog_remote_twice", 0, REMOTE);
+      double_lost_start_case("backlog", 0, REMOTE, LOCAL);
+      double_lost_start_case("backlog_remote_twice", 0, REMOTE, REMOTE);
+      double_lost_start_case("backlog_local_first", 0, LOCAL, REMOTE);
+      double_lost_start_case("backlog_local_twice", 0, LOCAL, LOCAL);
     endtask
 
     // Sources at the sample rate with the blanking between code cycles
@@ -557,8 +565,10 @@ package lpc_b0_tb_pkg;
       program_codes();
       push_sync_pulse();
       wait_idle();
-      double_lost_start_case("paced", SAMPLE_PERIOD, LOCAL);
-      double_lost_start_case("paced_remote_twice", SAMPLE_PERIOD, REMOTE);
+      double_lost_start_case("paced", SAMPLE_PERIOD, REMOTE, LOCAL);
+      double_lost_start_case("paced_remote_twice", SAMPLE_PERIOD, REMOTE, REMOTE);
+      double_lost_start_case("paced_local_first", SAMPLE_PERIOD, LOCAL, REMOTE);
+      double_lost_start_case("paced_local_twice", SAMPLE_PERIOD, LOCAL, LOCAL);
     endtask
 
   endclass
