@@ -2,24 +2,43 @@
 Olivaceous-LPC release notes
 ============================
 
-Olivaceous-LPC ships as three revisions on one outline and pin map, with a fourth, derivative C0 on
-a smaller outline, in preparation. A0 and its metal-only respin A1 are built from the RTL frozen at
-commit 4eb481a, A1 with the one patch eco/a1.patch, and stepping B0 and derivative C0 from the same
-RTL with A1's patch and six patches of their own. Each release below names its commit and
-the runs behind its figures, whose records are in runs/.
+Olivaceous-LPC ships as three revisions on one outline and pin map and a fourth, derivative C0, on a
+smaller outline. A0 and its metal-only respin A1 are built from the RTL frozen at commit 4eb481a, A1
+with the one patch eco/a1.patch, and stepping B0 and derivative C0 from the same RTL with A1's patch
+and patches of their own (six up to release 1.2, seven after it). Each release below names its
+commit and the runs behind its figures, whose records are in runs/.
 
 
-Release 1.2 (in preparation)
-============================
+After release 1.2: the pairing limits
+=====================================
 
-Release 1.2 adds derivative C0: B0's RTL, constraints and function on a 3,120 x 1,560 um outline
-(4,867,200 um2, 20% less die than A0), with the clutter store lying flat at the east end of the
-channel, its own grid over it, the dump stage split by rail, A0's pin map re-spaced on the shorter
-edges, and a clock tree whose gated branches are balanced after the tree (flow/c0/, run record
-c0_r01). It is not declared yet. Its first part, ``make signoff SIGNOFF_REVISIONS="b0 c0"
-SIGNOFF_ARGS="--release -j 8"`` on a clean checkout of 394f08b, gave SIGNOFF PASS for B0 and C0 and
-passed the own checks of both (run record release_1_2); the second part, A0 and A1 on the same commit,
-has not run.
+The commits after release 1.2 give B0 and C0 the two pairing limits of the interface document
+(section Pairing, rules 2 and 6) as the seventh B0 patch, eco/b0/07-pairing-limits.patch. A lone
+local marker beat in ALIGNED waits at most 160 cycles, so a lost remote marker beat no longer holds
+the dump into the next receive window, and a site whose start beat timed out no longer counts the
+drops of the rest of its pulse against the other site, so backlogged sources realign at the next
+pulse (review items DR28 to DR30). B0 and C0 were laid out again (runs b0_r02 and c0_r02) and give
+SIGNOFF PASS with the release bars on the working build, B0 at 96.41 mW with setup +0.274 ns and hold
++0.002 ns, and C0 at 97.51 mW with setup +0.233 ns and hold +0.011 ns (run record b0_c0_r02). C0's
+register skew at the slow corner is 0.516 ns, over its target of 0.50 ns (pending row
+``c0_register_skew``). No release is declared with them, since no clean-checkout ``make signoff`` has
+run on these commits. A0 and A1 keep the faults, and so do B0 and C0 of releases 1.1 and 1.2.
+
+
+Release 1.2
+===========
+
+Release 1.2 is commit 394f08b. It adds derivative C0: B0's RTL, constraints and function on a 3,120
+x 1,560 um outline (4,867,200 um2, 20% less die than A0), with the clutter store lying flat at the
+east end of the channel, its own grid over it, the dump stage split by rail, A0's pin map re-spaced
+on the shorter edges, and a clock tree whose gated branches are balanced after the tree (flow/c0/,
+run record c0_r01). The release run is two clean-checkout runs of 394f08b (run record release_1_2).
+``make signoff SIGNOFF_REVISIONS="b0 c0" SIGNOFF_ARGS="--release -j 8"`` gave SIGNOFF PASS for B0
+and C0 (31 checks each) in 3 h 8 min, and ``SIGNOFF_REVISIONS="a0 a1"`` gave SIGNOFF PASS for A0 (31
+checks) and A1 (32 checks) in 2 h 33 min, and each passed the own checks of its revisions. A0, A1
+and B0 are the layouts of release 1.1, since a rebuild of commit 50bce47 gives the same GDS files by
+``strmcmp``. The hand-off adds C0's GDS and views (views/c0) to those of release 1.1. B0 and C0 of
+this release lack the pairing limits of the section above.
 
 .. csv-table::
    :header: "class (mW, typical corner, workload)", A0 (r11), B0 (b0_r01), C0 (c0_r01)
@@ -35,6 +54,17 @@ has not run.
 C0's register clock skew at the slow corner is 0.342 ns, against A0's 0.500 ns and B0's 0.976 ns; the
 balance costs C0 0.91 mW of clock power over B0. The kit's extra DRC rules found no marker on C0 in any
 deck that finished, the front-end deck included (run record extra_rules_b0_c0).
+
+Closed in release 1.2
+---------------------
+
+- Derivative C0 on 3,120 x 1,560 um (run c0_r01): its floorplan from the macro sizes, the flat clutter
+  store with its own grid and the dump stage split by rail, A0's pin map on the shorter edges (own
+  check ``c0-pins``), the clock balance after the tree, the hold ECO with the antenna repair allowed
+  on congested guides, its IR feed points, views, limits and own checks.
+- The clutter store's grid report (``make c0-clutter-grid``), shown failing on two faulted copies.
+- The kit's extra DRC rules on B0 and C0, every finished deck clean (run record extra_rules_b0_c0).
+- The release run above, in two parts, and the rebuild of release 1.1's commit for ``strmcmp``.
 
 
 Release 1.1

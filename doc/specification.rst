@@ -794,7 +794,9 @@ The tree uses B0's rules. After the tree, every leaf is brought to one latency a
 0.05 ns after the mean, by its size or by a delay buffer ahead of it, and the clock nets route on
 Metal4 and Metal5, where the balance times them on a global route. On the routed database before
 the hold ECO, the register skew at the slow corner is 0.344 ns (run record c0_r01), within A0's
-0.50 ns, where B0's gated branch means drift 0.63 ns apart after routing.
+0.50 ns, where B0's gated branch means drift 0.63 ns apart after routing. Run c0_r02, laid out again with the
+pairing limits, ends at 0.516 ns after its hold ECO, over the target, because ten dump registers of
+bank 3 hang on two far buffers that arrive late (run record b0_c0_r02).
 
 
 Verification

@@ -25,6 +25,9 @@ A dash means the run did not reach that stage.
    r11 and b0_r01 (1.1), "make signoff with the release bars of A0, A1 and B0 from a clean checkout of 50bce47", GDS (ECO and A1; B0 ECO), "+0.286; B0 +0.485", "0.00; 0.00", "+0.025; B0 +0.040", 0, 0, "3,090,677; B0 3,022,383", "4eb481a; B0 patches of 48682f2"
    c0_r01, "derivative C0 on 3,120 x 1,560 um, its clock balance, five trees", "GDS (ECO), sign-off without the release bars", +0.144, 0.00, "+0.021 (fast)", 0, 0, "3,021,249", B0 patches of 48682f2
    b0_r01 and c0_r01 (1.2 part one), "make signoff with the release bars of B0 and C0 from a clean checkout of 394f08b", GDS (ECO), "B0 +0.485; C0 +0.144", "0.00; 0.00", "B0 +0.040; C0 +0.021", 0, 0, "3,022,383; C0 3,021,249", B0 patches of 48682f2
+   r11 (1.2 part two), "make signoff with the release bars of A0 and A1 from a clean checkout of 394f08b", GDS (ECO and A1), +0.286, 0.00, +0.025, 0, 0, "3,090,677", 4eb481a
+   b0_r02, "B0 with the pairing limits (seventh patch); sign-off with the release bars on the working build", GDS (ECO), +0.274, 0.00, "+0.002 (fast)", 0, 0, "3,025,506", B0 patches of 70cb647
+   c0_r02, "C0 with the pairing limits; sign-off with the release bars on the working build", GDS (ECO), +0.233, 0.00, "+0.011 (fast)", 0, 0, "3,025,401", B0 patches of 70cb647
 
 Area is the design area that OpenROAD reports (standard cells, spares and the nine macros, 2,377,284 um2 of
 them). The records that follow give the cause and fix of each run.
@@ -34,6 +37,6 @@ Records: `r01 <r01_trial_placement.rst>`_, `r02 <r02_first_route.rst>`_, `r03 <r
 `r08 to r11 <r08_a1_fanout.rst>`_, `r11 base and A1 <r11_a0_base.rst>`_, `r11 timing scripts on sign-off's libraries
 <r11_timing_libraries.rst>`_, `release 1.0.1 <release_1_0_1.rst>`_, `release 1.1 <release_1_1.rst>`_, `B0's tree on A0 <b0_tree_a0.rst>`_,
 `b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_, `B0 second mutant draw <b0_mutants_seed2.rst>`_, `c0_r01 <c0_r01.rst>`_, `extra rules on B0 <extra_rules_b0.rst>`_, `release 1.2 <release_1_2.rst>`_,
-`extra rules on B0 and C0 <extra_rules_b0_c0.rst>`_. Other records: `A1 respin trial on r06
+`extra rules on B0 and C0 <extra_rules_b0_c0.rst>`_, `b0_r02 and c0_r02 <b0_c0_r02.rst>`_. Other records: `A1 respin trial on r06
 <a1_respin_r06.rst>`_, `XOR trials <xor_r06.rst>`_, `localization <localize_r06.rst>`_. The figures of the
 last whole sign-off run are in ``signoff.csv``, written by ``signoff run --record``.

@@ -5,7 +5,7 @@ Release 1.2 adds derivative C0 (run c0_r01) to the A0, A1 and B0 of release 1.1.
 signoff`` of the four revisions takes longer than a session here, so the release is made of two
 clean-checkout runs of the same commit, 394f08b, each naming its revisions with
 ``SIGNOFF_REVISIONS``: first B0 and C0, then A0 and A1 (A1 is a respin of A0's database, so the two go
-together). Release 1.2 is declared only when both have passed and A0, A1 and B0 have been shown to
+together). Release 1.2 is declared on both having passed and on A0, A1 and B0 having been shown to
 rebuild to release 1.1's GDS by ``strmcmp``.
 
 Part one: B0 and C0
@@ -88,12 +88,45 @@ the hooks in place.
 Part two: A0 and A1
 -------------------
 
-Not yet run. It takes ``make signoff SIGNOFF_REVISIONS="a0 a1" SIGNOFF_ARGS="--release -j 8"`` on a
-clean clone of 394f08b, and ``strmcmp`` of its A0 and A1 GDS against those of release 1.1's commit.
+``make signoff SIGNOFF_REVISIONS="a0 a1" SIGNOFF_ARGS="--release -j 8"`` ran on a clean clone of
+394f08b, with an empty build folder and the locked limits beside the checkout, at 8 flow threads, from
+10:52 to 13:25 (2 h 33 min, under ``/usr/bin/time``: exit status 0, largest process 9.6 GB). Beside it
+ran the rebuild of 50bce47 below for 74 minutes and then the flows of runs b0_r02 and c0_r02 in the
+working build, so the machine was shared throughout. Each step finished after:
 
-For that comparison, ``make final``, ``make eco`` and ``make a1-synth a1`` ran on the clean clone of
-50bce47 from 03:12 to 04:10 (59 min, 8 flow threads). Its ECO repeated releases 1.0.1 and 1.1 to the
-last digit (``eco after func fast setup 1.1014 hold 0.0248``), and the A1 respin used the same three
+.. csv-table::
+   :header: step, finished after (min)
+
+   "A0 synthesis to placement, clock tree", "4, 7"
+   "A0 route, GDS", "32, 37"
+   "A0 hold ECO, IR feed points", "62, 62"
+   A1 respin, 73
+   "views of A0 and A1", "76, 80"
+   sign-off of A0, 119
+   sign-off of A1, 141
+   own checks of A0 and A1, 153
+
+A0's ECO repeated releases 1.0.1 and 1.1 to the last digit (``eco after func slow setup 0.2859 hold
+0.0554``, ``eco after func fast setup 1.1014 hold 0.0248``), and the A1 respin used the same three
 spares (``a1 spares used: spare_30_12_or2 (sg13g2_or2_1), spare_30_12_inv (sg13g2_inv_1),
-spare_1_10_tiehi (sg13g2_tiehi)``). Its A0 and A1 GDS, and its B0 GDS from above, are kept in the
-working build only, and must be rebuilt the same way if it is lost.
+spare_1_10_tiehi (sg13g2_tiehi)``). The IR feed points that the run wrote equal the committed
+signoff/lpc.power.toml, and the clone had no changed file afterwards. The verdicts::
+
+   SIGNOFF PASS lpc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS lpc_a1: 32 passed; not applicable: levels, faults
+   OWN CHECKS PASS: scan clock-slow clock-fast clock-typ floorplan xcheck a1-scan a1-xcheck xor localize
+   SIGNOFF PASS: signoff of a0 a1, and own checks
+
+Both reports carry ``"release": true`` with no check left unrun, and the ``record`` check of each
+found all 15 of its figures equal to its rows of runs/signoff.csv (setup +0.2859 and +0.2857 ns, hold
++0.0248 ns, 116.64 mW in both).
+
+For the comparison with release 1.1, ``make final``, ``make eco`` and ``make a1-synth a1`` ran again on a
+clean clone of 50bce47, from 10:52 to 12:05 (74 min, 8 flow threads, beside part two). Its ECO and
+respin gave the same lines as above. ``strmcmp`` finds the A0 GDS after the ECO
+(``results/ihp-sg13g2/lpc/eco/6_final.gds``) and the A1 GDS (``results/ihp-sg13g2/lpc/a1/6_final.gds``)
+of part two equal to those of the 50bce47 rebuild, in 11 s and 8 s, and given A0's and A1's GDS of part
+two it fails with their differences (``Instances differ in cell lpc``, vias of the A1 connections). A0
+and A1 of release 1.2 are therefore the layouts of release 1.1, as B0 is (section B0's GDS above).
+
+Release 1.2 is declared on commit 394f08b with these two parts.

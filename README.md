@@ -8,7 +8,8 @@ clutter estimate and sends the 4,096 sums on a 256-bit AXI4-Stream. Revision A0 
 TREADY. A1, a metal-only respin of A0 built from its spares, holds the dump while TREADY is low.
 Stepping B0 has A1's function on A0's outline and pins, with clock-gated data registers and a smaller
 clock tree. Derivative C0 is B0 on a 20% smaller outline of 3,120 x 1,560 um, with the clutter store
-lying flat in the channel and its gated clock branches balanced. See the [specification](doc/specification.rst), [interface](doc/interface.rst),
+lying flat in the channel and its gated clock branches balanced. B0 and C0 laid out after release 1.2
+also limit how long a beat waits for its partner after a lost beat. See the [specification](doc/specification.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst) and [release notes](doc/release_notes.rst).
 
 ![Floorplan of A0, run r11](doc/images/lpc_a0.png)
@@ -19,40 +20,46 @@ lpc_c0.png).*
 
 ## Status
 
-**Release 1.1 (commit 50bce47): A0, A1 and B0 pass sign-off with the release bars.** `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of 50bce47 gave SIGNOFF PASS for A0 (signoff/lpc.toml), A1
-(signoff/lpc_a1.toml) and B0 (signoff/lpc_b0.toml), and the own checks of all three passed
-(runs/release_1_1.rst). A0 and A1 are run r11 (RTL frozen at 4eb481a), B0 is run b0_r01, and each
-sign-off's `record` check found its row of runs/signoff.csv again. signoff/pending holds two rows, both
-under Open: the project's own `overflow_flag` and the `tool:` row `lpc_extra_rules:drc`.
+**Release 1.2 (commit 394f08b): A0, A1, B0 and C0 pass sign-off with the release bars.** Two
+clean-checkout runs of 394f08b make up the release run (runs/release_1_2.rst): `make signoff
+SIGNOFF_REVISIONS="b0 c0" SIGNOFF_ARGS="--release -j 8"` gave SIGNOFF PASS for B0 and C0 (31 checks
+each) in 3 h 8 min, and `SIGNOFF_REVISIONS="a0 a1"` gave SIGNOFF PASS for A0 (31 checks) and A1 (32
+checks) in 2 h 33 min, with the own checks of all four passing and each `record` check finding its
+rows of runs/signoff.csv. A0, A1 and B0 are the layouts of release 1.1 (50bce47), which a rebuild of
+that commit gives again by `strmcmp`, and C0 is run c0_r01. B0 and C0 of release 1.2 (and B0 of
+release 1.1) lack the pairing limits below, as A0 and A1 do.
 
-**Derivative C0 passes sign-off with the release bars** (run c0_r01, built again from a clean checkout
-of 394f08b): `make signoff SIGNOFF_REVISIONS="b0 c0" SIGNOFF_ARGS="--release -j 8"` gave SIGNOFF PASS for
-B0 and C0 (31 checks each) and passed the own checks of both, in 3 h 8 min (runs/release_1_2.rst, part
-one). C0 draws 97.34 mW on its 3,120 x 1,560 um outline, with a register skew of 0.342 ns at the slow
-corner. **Release 1.2 is not declared yet:** its second part, the same run of A0 and A1 on 394f08b,
-and the `strmcmp` of its A0 and A1 against a rebuild of release 1.1 have not been made. B0 of 394f08b
-equals B0 rebuilt from release 1.1's commit by `strmcmp`.
+**B0 and C0 with the pairing limits (commits 70cb647 to b960100): sign-off passes with the release
+bars, no release declared.** A seventh B0 patch (eco/b0/07-pairing-limits.patch) drops a lone local
+marker beat after 160 cycles, so a lost remote marker beat no longer holds the dump into the next
+receive window, and stops a timed-out site's skip drops from timing out the other site, so
+backlogged sources realign at the next pulse (doc/interface.rst, section Pairing, rules 2 and 6).
+`make b0-pairing-case` shows its runs failing without the patch and passing with it. B0 and C0 were
+laid out again (runs b0_r02 and c0_r02, runs/b0_c0_r02.rst), and `signoff run --release` on the
+working build gave SIGNOFF PASS lpc_b0 and lpc_c0 (31 checks each), with the own checks of both
+passing. C0's register skew of 0.516 ns misses its 0.50 ns target (pending row `c0_register_skew`).
+The figures below are of these runs for B0 and C0.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r01, 81779f7 | c0_r01, 26110e9 (release run of 394f08b) |  |
-| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.485 ns | +0.144 ns | sign-off |
-| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.040 ns (fast) | +0.021 ns (fast) | sign-off |
-| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.976 ns | 0.342 ns | own clock check, `make c0-tree-branches` |
-| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | +0.840 ns (ordinary logic) | within sign-off's port budgets | `make dr-timing` (A0), sign-off |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r02, b960100 | c0_r02, b960100 |  |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.274 ns | +0.233 ns | sign-off |
+| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.002 ns (fast) | +0.011 ns (fast) | sign-off |
+| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.690 ns | **0.516 ns (missed)** | own clock check, `make c0-tree-branches` |
+| TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | within sign-off's port budgets | within sign-off's port budgets | `make dr-timing` (A0), sign-off |
 | pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | 160 | sign-off bench |
-| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | 1,036 workload | sign-off bench |
-| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.066% (0.79 mV) | 0.084% (1.01 mV), 2% share | sign-off |
+| dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | the same as A0 | sign-off bench |
+| dump after a lost remote marker beat, from the local marker beat | 1,200 cycles | 2,468 (interface's case) | the same | 1,196 | 1,196 (B0's RTL) | `make b0-pairing-case` |
+| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.068% (0.81 mV) | 0.083% (0.99 mV), 2% share | sign-off |
 | die and aspect | 5,990,000 to 6,056,000 um2, 1.98 to 2.02 | 6,055,200 um2, 2.000 (3,480 x 1,740 um) | the same | the same | 4,867,200 um2, 2.000 (3,120 x 1,560 um; limit 4,800,000 to 4,950,000 um2) | sign-off goals |
-| utilization, spares included | 52% | 51.9% | the same | 50.8% | 62.3% (C0: 58 to 64%) | floorplan check |
-| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.24%, 245 groups | 6.86%, 214 groups | floorplan check, respin |
-| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 690 to 691 flops | 8 x 686 to 687 flops | own checks |
-| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 25,982 | 25,982 (B0's netlist) | sign-off |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | 93.3%, 95.0% | sign-off |
+| utilization, spares included | 52% | 51.9% | the same | 50.8% | 63.4% after the ECO (C0: 58 to 64%) | floorplan check |
+| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.45%, 253 groups | 6.18%, 210 groups | floorplan check, respin |
+| scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 693 to 694 flops | 8 x 688 to 689 flops | own checks |
+| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 26,018 | 26,018 (B0's netlist) | sign-off |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 99.1%, 98.8% (released bench) | the same | sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 16 of 20 (released bench) | the same | sign-off |
 | base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  |  | `make xor` |
-| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.42 mW | 97.34 mW | sign-off |
+| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.41 mW | 97.51 mW | sign-off |
 
 The run table and records are in [runs/](runs/README.rst), and the power of A0, B0 and C0 by class
 (macros, clock tree, flops, hold cells, other buffers, logic) in the release notes, section Release 1.2.
@@ -68,17 +75,31 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   other deck of the kit's extra rules, the front-end deck included, found no marker on A0, B0 and C0
   (runs/extra_rules_b0_c0.rst). Sign-off leaves the extra rules out of a release of over 10,000 cells,
   so they run on their own. The density rules are not run, as the block carries no metal fill.
-- B0's register clock skew at the slow corner is 0.976 ns against A0's 0.500 ns (runs/release_1_1.rst).
-  Its gated branches come out up to 0.21 ns early and 0.42 ns late against the ungated tree, because
-  the tree's estimate weights long clock wires at about twice their routed resistance, so routing
-  speeds up the branches on long trunks most (runs/b0_r01.rst, section Register skew). B0 meets every
-  target with it and stays as released.
-- Release 1.2 waits on its second part: `make signoff SIGNOFF_REVISIONS="a0 a1"` with the release
-  bars on a clean checkout of 394f08b, and `strmcmp` of its A0 and A1 against a rebuild of 50bce47
-  (release 1.1). B0 of 394f08b, with C0's two hooks in B0's scripts (unset for B0), equals B0 rebuilt
-  from 50bce47 by `strmcmp` (runs/release_1_2.rst).
+- A0 and A1, B0 of release 1.1, and B0 and C0 of release 1.2 keep the two pairing faults that the
+  seventh B0 patch mends: a lost remote marker beat holds the local one until the remote's next beat,
+  so the dump ends in the next receive window (2,468 cycles after the local marker beat in the
+  interface's case), and after a lost start beat, sources that both hold 16 or more beats time each
+  other out at every pulse start (doc/interface.rst, section Pairing; review items DR28 and DR29). B0
+  and C0 with the mend read revision 2 in ID, as before it.
+- B0 and C0 with the pairing limits (b0_r02, c0_r02) have not had a clean-checkout `make signoff`,
+  and the kit's extra DRC rules have not run on their GDS, so no release holds them yet.
+- C0's register clock skew at the slow corner is 0.516 ns on c0_r02 against its 0.50 ns target
+  (pending row `c0_register_skew`; c0_r01 had 0.342 ns). Ten dump registers of bank 3 on two far
+  clock buffers arrive at 2.63 ns and spare flops on trunk nets at 2.12 ns, and resizing the two far
+  buffers makes it worse (runs/b0_c0_r02.rst). No other fix has been tried.
+- B0's register clock skew at the slow corner is 0.690 ns on b0_r02 (0.976 ns on b0_r01) against A0's
+  0.500 ns. Its gated branches drift against the ungated tree, because the tree's estimate weights
+  long clock wires at about twice their routed resistance (runs/b0_r01.rst, section Register skew).
+  B0 has no skew target and meets every other target with it. Its worst hold is +0.002 ns at the fast
+  corner, after the ECO's repair to +0.050 ns was legalized, routed and extracted.
 - C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
-  cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.34 mW against its goal of 99 mW.
+  cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.51 mW against its goal of 99 mW.
+- At a release, sign-off counts the released bench alone, which has no case for the pairing limits.
+  With it, three mutants of the skip count survive on B0 and C0 (16 of 20 control mutants caught, bar
+  14). The B0 bench's cases with the local start beat of pulse 1 lost catch all three, and no run
+  clears a non-zero skip count by a pair or takes it to 255. A beat with both TUSER[0] and TUSER[1] is
+  under neither limit. The released bench counts a dropped local marker's dump from the drop, so it
+  measured 1,036 cycles where the dump ended 2,468 cycles after the marker beat.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
 - Two mutants survive on every revision: the overflow clear, hidden by the kept tie, and the bank's double
   forwarding hit (`take_copy2_q` with an add-stage hit). The bank proof (`make formal`) fails on the
@@ -99,14 +120,12 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   and port-level simulation, since sign-off's proof stopped at its conflict limit on both.
 - The IR feed points assume the chip's TopMetal2 crossings at a 75.6 um pitch, to be confirmed by the
   chip team.
-- Realignment after a lost pulse-start beat assumes a source backlog of under 16 beats. With sources that
-  are both back-pressured and saturated the sites can stay apart (doc/interface.rst, section Pairing).
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing check (CI): lint and four-state checks of A0 and B0, model tests, bench revisions, RTL sign-off of A0 and B0, pin and tie cases, flows of A0 and C0 to placement, floorplan checks, early sign-off of both |
+| `make test` | the landing check (CI): lint and four-state checks of A0 and B0, model tests, bench revisions, RTL sign-off of A0 and B0, pin and tie cases, flows of A0 and C0 to placement, floorplan checks, early sign-off of both, the pairing case |
 | `make place`, `cts`, `route`, `final` | the flow stages, each rerun only when its inputs change |
 | `make eco` | the hold ECO on the routed database (variant `eco`, which A0's sign-off reads) |
 | `make a1-rtl`, `a1-synth`, `a1` | A1's RTL, its synthesis, and the respin on the ECO's database (variant `a1`) |
@@ -118,6 +137,7 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
 | `make ir-sources`, `picture` | the IR feed points (signoff/lpc.power.toml), and the floorplan picture of each revision from its GDS |
 | `make model`, `formal` | the Murphi models (installs rumur), and the bank's SBY proof on z3 |
 | `make b0-rtl`, `b0-lint`, `b0-xcheck`, `b0-bench`, `b0-formal` | B0's RTL, lint, four-state check, quick bench runs and bank proof |
+| `make b0-pairing-case` | the B0 runs of the pairing limits on B0 without its seventh patch (must fail) and with it (must pass) |
 | `make b0-flow`, `b0-eco`, `views-b0`, `b0-own-checks` | B0's flow, hold ECO, views and own checks |
 | `make b0-tree-whatif`, `b0-tree-report` | B0's clock tree on A0's placed database, and both trees side by side |
 | `make c0-flow`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
