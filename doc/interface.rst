@@ -453,6 +453,7 @@ WSTRB[1:0] and a CLEAR needs WSTRB[0].
 Counters and status bits live in the core on ``clk``. LOC_DROPS, REM_DROPS and MISMATCHES count at the
 ``clk`` edge after the edge at which the beat that decides the drop or the pair is taken. A start beat
 dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the sixteenth drop.
+A local beat dropped at the limit of rule 6 is counted at edge M + 161.
 DUMPS counts up at the transfer of a dump's last beat. The counters, the overflow bit and the
 clutter-valid bit are cleared by a core reset.
 
