@@ -8,7 +8,8 @@ budgets) and reported the faults that they could show, DR1 to DR13. A second rea
 against the hand-off sheet, with nothing run, gave five more cases, DR14 to DR18. The plan for stepping B0 was reviewed in the same way, which gave
 DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR27. DR28 and DR29
 are gaps in the fixes of DR16 and DR15 that were shown at the ports with legal input after release 1.2's
-layouts, and DR30 is a case worked through the first form of the DR29 fix. Every fix below is in the Olivaceous-LPC
+layouts, and DR30 is a case worked through the first form of the DR29 fix. DR31 and DR32 are the
+cases of the same two causes that the first fixes left. Every fix below is in the Olivaceous-LPC
 specification. Bench runs are named as in its section Verification, and layout items are covered by
 run records in ``runs/``.
 
@@ -288,3 +289,24 @@ run records in ``runs/``.
        site.
      - B0 bench runs ``backlog_lost_start`` and ``paced_lost_starts`` (double losses at one site and
        at both)
+   * - DR31
+     - A last pulse of one sample, whose local beat carries TUSER[0] and TUSER[1], loses its remote
+       beat. The limit of DR28 leaves out a beat with TUSER[0], so in ALIGNED and in SEEK it waits as
+       a start beat until the remote start beat of the next pulse, and the dump ends in the next
+       receive window.
+     - high
+     - From B0 the limit of rule 6 covers a local marker beat with TUSER[0] in either state, and a
+       remote beat without TUSER[0] taken up to the limit is dropped beside it in SEEK. Its dump ends
+       1,196 cycles after it. A0 and A1 keep the fault.
+     - B0 bench run ``lost_one_sample_marker``, ``make b0-pairing-case``
+   * - DR32
+     - Both sources backlogged and the local start beats of pulses 1 and 2 lost, pulse 2 of 20 to 32
+       samples. The remote site is 16 beats behind after pulse 1, so its start beat of pulse 2 begins to
+       wait only when the local site has dropped 16 beats of pulse 2, the rest do not reach the limit,
+       and local pulse k pairs with remote pulse k - 1 from then on.
+     - high
+     - From B0 a start beat of the site that is behind is at the wait limit once the count of rule 2
+       reaches 16, since the other site has dropped that many beats of its pulse. A second lost start
+       beat is found in a pulse of 18 samples or more (19 when it ends the code cycle and lost its
+       start beat at the local site).
+     - B0 bench runs ``backlog_lost_twice`` and ``mixed_lost_twice``, ``make b0-pairing-case``

@@ -238,10 +238,16 @@ after a core reset.
    later drop of the other site and one less for each of its own drops other than a timed-out start
    beat, until it has caught up or a pair forms. While it is behind, its drops are not counted
    toward the wait of the other site's start beat, and a later timeout of its own start beat leaves
-   the count running. With pulses of equal length at the two sites it catches up at the end of the
-   skipped pulse, so the sites pair again at the next pulse start whatever backlog the sources hold,
-   and a second lost start beat at either site is still found by this rule. A skipped pulse still
-   counts in the code index, so the later pulses of the code cycle keep their codes.
+   the count running. The other site has already dropped as many beats of the pulse as the count
+   says, so a start beat of the site that is behind is dropped as at the wait limit once the count
+   is 16 or more, two edges after it is taken if it comes at such a count. Two start beats in their
+   slots still pair first. With pulses of equal length at the two sites the site catches up at the
+   end of the skipped pulse, so the sites pair again at the next pulse start whatever backlog the
+   sources hold. A second lost start beat at either site in the next pulse is still found by this
+   rule when that pulse has 18 samples or more. If that pulse ends the code cycle and lost its start
+   beat at the local site, it needs 19, since with 18 the marker beat is dropped before the other
+   site's start beat and that skip moves the code index of the next code cycle. A skipped pulse
+   still counts in the code index, so the later pulses of the code cycle keep their codes.
 3. In ALIGNED the two slots pair one for one. If exactly one of them carries TUSER[0], the state
    becomes SEEK and rule 1 applies to both slots, so the beat without the start bit is dropped and
    the start beat waits.
@@ -250,12 +256,14 @@ after a core reset.
 5. A dropped local beat that carries TUSER[1] still raises the code-cycle end, with its TUSER[2]. A
    code cycle that ends this way is dumped without that beat's products. TUSER[1] on a dropped remote
    beat has no effect.
-6. In ALIGNED a local beat with TUSER[1] and without TUSER[0] waits at most 160 cycles for its
-   remote partner. With the local beat taken at edge M, the marker pair forms if the remote beat is
-   taken at or before edge M + 160, so the remote stream may lag the local one by up to 160 cycles.
-   Otherwise the local beat is dropped as by rule 3, which ends the code cycle by rule 5. A remote
-   beat that comes later is taken after the dump, dropped in SEEK and counted, and its TUSER[1] has
-   no effect.
+6. A local beat with TUSER[1] that waits in its slot waits at most 160 cycles for its remote
+   partner. This holds in ALIGNED, and in either state for a beat that also carries TUSER[0], which
+   is a pulse of one sample at the end of a code cycle. With the local beat taken at edge M, the
+   marker pair forms if the remote beat is taken at or before edge M + 160, so the remote stream may
+   lag the local one by up to 160 cycles. Otherwise the local beat is dropped at edge M + 161 as by
+   rule 3, which ends the code cycle by rule 5. In SEEK a remote beat without TUSER[0] taken by then
+   is dropped in the same cycle. A remote beat that comes later is taken after the dump and meets
+   rule 1, and its TUSER[1] has no effect.
 
 A0 and A1 lack the limit of rule 6 and count every drop of the skipping site in rule 2, and so do
 the layouts of B0 in release 1.1 and of B0 and C0 in release 1.2, which were built before these
@@ -452,8 +460,9 @@ WSTRB[1:0] and a CLEAR needs WSTRB[0].
 
 Counters and status bits live in the core on ``clk``. LOC_DROPS, REM_DROPS and MISMATCHES count at the
 ``clk`` edge after the edge at which the beat that decides the drop or the pair is taken. A start beat
-dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the sixteenth drop.
-A local beat dropped at the limit of rule 6 is counted at edge M + 161.
+dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the sixteenth drop,
+or two edges after it is taken when its site is 16 or more beats behind as it comes. A local beat
+dropped at the limit of rule 6 is counted at edge M + 161.
 DUMPS counts up at the transfer of a dump's last beat. The counters, the overflow bit and the
 clutter-valid bit are cleared by a core reset.
 
@@ -589,11 +598,12 @@ Where requests meet
        and rule 2 drops it after 16 dropped beats, so that pulse is skipped. The skipped pulse moves
        the code index on by one (at the drop of the timed-out start beat), so the later pulses of
        that code cycle are decoded with the codes they were sent with. The sites pair again at the
-       next pulse start, with any backlog in the sources (A0 and A1: only with a backlog below 16
-       beats, section Pairing).
+       next pulse start, with any backlog in the sources. If that pulse has lost its start beat too,
+       at either site, it is skipped in the same way when it has 18 samples or more (A0 and A1: only
+       with a backlog below 16 beats, section Pairing).
    * - a lost beat that carried the code-cycle end
      - A lost local marker beat is not seen, and the code cycle runs on into the next pulses until the
        next local TUSER[1]. A dropped local marker beat still ends the code cycle (rule 5). A lost
-       remote marker beat leaves the local one alone in its slot, and rule 6 drops it 160 cycles
-       after it was taken, so the dump ends inside the blanking (A0 and A1: at the remote's next
-       beat).
+       remote marker beat leaves the local one alone in its slot, and rule 6 drops it at edge
+       M + 161, also when it carries TUSER[0] as a pulse of one sample, so the dump ends inside the
+       blanking (A0 and A1: at the remote's next start beat).

@@ -29,10 +29,12 @@ skews the pairs for one pulse at most. Three rules keep a lost beat from doing m
 beat that has waited while the other site dropped 16 beats is dropped too, so that a lost start beat
 cannot lock the sites one pulse apart. The drops with which its site then skips the rest of that
 pulse are not counted against the other site's next start beat, so sources with any backlog meet
-again at the next pulse. A dropped local beat that carries TUSER[1] still ends the code cycle, so
-that a lost remote beat in the last pulse cannot suppress the dump, and in ALIGNED a local marker
-beat waits at most 160 cycles for its remote partner, so that a lost remote marker beat cannot hold
-the dump past the blanking. A0 and A1 lack the last limit and count the skip drops. The full pairing
+again at the next pulse, and a start beat of its own that comes while it is still 16 beats behind is
+dropped at once, so that a second lost start beat is found too. A dropped local beat that carries
+TUSER[1] still ends the code cycle, so that a lost remote beat in the last pulse cannot suppress the
+dump, and a local marker beat waits at most 160 cycles for its remote partner (in ALIGNED, and in
+either state when it is a pulse of one sample), so that a lost remote marker beat cannot hold the
+dump past the blanking. A0 and A1 lack the last limit and count the skip drops. The full pairing
 rules are given in the interface document, section Site streams.
 
 The ingress accepts a pair only when the sequencer can start on it at most two cycles later, so no
@@ -685,10 +687,13 @@ setup is 0.33 to 0.40 ns longer than that of REN.
 The overflow detectors, their OR, the sticky bit and the kept tie ``u_overflow_read_tie`` on the read
 leg stay as in A0, so that a metal-only change of B0 can still turn the flag on.
 
-The ingress has the two pairing limits that A0 and A1 lack (``eco/b0/07-pairing-limits.patch``). An
-8-bit counter drops a lone local marker beat in ALIGNED after 160 cycles, and the remote ready register
-closes one cycle ahead of that drop. An 8-bit count of how far a timed-out site is behind the other
-keeps its skip drops out of the other site's wait count until it has caught up. The interface document, section Pairing, gives both as rules 2 and 6.
+The ingress has the two pairing limits that A0 and A1 lack (``eco/b0/07-pairing-limits.patch`` and
+``eco/b0/08-pairing-second-pass.patch``). An 8-bit counter drops a waiting local marker beat after
+160 cycles, in ALIGNED and, for a beat that also starts a pulse, in SEEK, and the remote ready
+register closes one cycle ahead of that drop. An 8-bit count of how far a timed-out site is behind
+the other keeps its skip drops out of the other site's wait count until it has caught up, and puts
+a start beat of that site at the wait limit once it reaches 16. The interface document, section
+Pairing, gives both as rules 2 and 6.
 
 Clock gates
 -----------
@@ -869,35 +874,47 @@ first runs ``workload``, ``resets``, ``reset_lag`` and ``tready_reset`` with a c
 sequencer (``tb/lpc_b0_product_check.sv``). For every group issued without a new product, it checks
 that the held product is of the same type and lag and of the operands that the group itself would
 read, that ``product_valid`` comes three cycles after ``issue_product``, and that the decode's product
-is a · conj(b) of the group's own operands. The second (``tb/lpc_b0_tb.sv``) has five runs.
+is a · conj(b) of the group's own operands. The second (``tb/lpc_b0_tb.sv``) has eight runs.
 
-====================== ===================================================================================
-run                    what it exercises
-====================== ===================================================================================
-``remote_reset``       the remote stream 20 cycles ahead, and a core reset while its beat waits in the
-                       gated slot, once with a mid-pulse beat and once with a pulse-start beat
-``saturation``         LOC_DROPS, REM_DROPS and MISMATCHES driven to 0xFFFF, where they must hold
-``lost_remote_marker`` sources at the sample rate with the blanking between code cycles, and the remote
-                       marker beat lost, sent 300 cycles late, sent at edge M + 160 and offered for M +
-                       161, and a remote stream 100 cycles behind, each with its dump bound counted from
-                       the local marker beat
-``backlog_lost_start`` sources that keep TVALID high with every beat queued, and the start beat of pulse 1
-                       lost at either site, the remote start beat of pulse 1 and the local one of pulse 2
-                       lost, and the remote start beats of pulses 1 and 2 lost, each followed by a whole
-                       code cycle
-``paced_lost_starts``  the two double losses of ``backlog_lost_start`` with sources at the sample rate
-====================== ===================================================================================
+========================== ===================================================================================
+run                        what it exercises
+========================== ===================================================================================
+``remote_reset``           the remote stream 20 cycles ahead, and a core reset while its beat waits in the
+                           gated slot, once with a mid-pulse beat and once with a pulse-start beat
+``saturation``             LOC_DROPS, REM_DROPS and MISMATCHES driven to 0xFFFF, where they must hold
+``lost_remote_marker``     sources at the sample rate with the blanking between code cycles, and the remote
+                           marker beat lost, sent 300 cycles late, sent at edge M + 160 and offered for M +
+                           161, and a remote stream 100 cycles behind, each with its dump bound counted from
+                           the local marker beat
+``backlog_lost_start``     sources that keep TVALID high with every beat queued, and the start beat of pulse 1
+                           lost at either site, the remote start beat of pulse 1 and the local one of pulse 2
+                           lost, and the remote start beats of pulses 1 and 2 lost, each followed by a whole
+                           code cycle
+``paced_lost_starts``      the two double losses of ``backlog_lost_start`` with sources at the sample rate
+``lost_one_sample_marker`` sources at the sample rate, and a last pulse of one sample whose remote beat is lost,
+                           in ALIGNED and in SEEK (after a TUSER[1] mismatch), taken at edge M + 160 or
+                           offered for M + 161, and a remote beat without TUSER[0] at M + 100 in SEEK, with
+                           every pair checked against the pulse and sample that the rules give
+``backlog_lost_twice``     sources that keep TVALID high, and the start beats of pulses 1 and 2 lost at the
+                           local and at the remote site, for a pulse 2 of 20 to 32 samples, and again with
+                           pulse 2 as the last pulse of its code cycle, with every pair checked as above
+``mixed_lost_twice``       the same losses of 40-sample pulses with the losing site sending pulses 1 to 3 every
+                           80 or 120 cycles and the other site at the sample rate, so that the second
+                           timeout comes at a count of 39, or after a start beat that came at 13 and waited
+========================== ===================================================================================
 
-The last three runs check the pairing limits of B0 (interface document, section Pairing, rules 2 and
+The last six runs check the pairing limits of B0 (interface document, section Pairing, rules 2 and
 6). The released reference model pairs by A0's rules, in its functions ``settle`` (lines 162 to 190
 of ``tb/lpc_reference.sv``, no limit on a lone local marker beat) and ``drop`` (lines 209 to 222,
 every drop counts toward a waiting start beat), and it times a dump that a dropped local marker beat
 starts from the drop rather than from that beat's acceptance (line 214). The B0 bench therefore
 derives a reference that adds the two limits after each cycle and counts ``dump_cycles`` from the
-local marker beat. ``make b0-pairing-case`` builds B0 without ``eco/b0/07-pairing-limits.patch`` and
-with it, and passes only if ``lost_remote_marker`` and ``backlog_lost_start`` fail without the patch
-and all three runs pass with it. ``paced_lost_starts`` also passes without the patch, since sources
-at the sample rate drain their backlog before the next start beat.
+local marker beat. ``make b0-pairing-case`` builds B0 three times, without
+``eco/b0/07-pairing-limits.patch`` and ``eco/b0/08-pairing-second-pass.patch``, without the second,
+and with both. It passes only if ``lost_remote_marker`` and ``backlog_lost_start`` fail on the first
+build, ``lost_one_sample_marker``, ``backlog_lost_twice``, ``mixed_lost_twice`` and
+``backlog_lost_start`` fail on the second, and all six runs pass on the third. ``paced_lost_starts`` also passes without the patches, since
+sources at the sample rate drain their backlog before the next start beat.
 
 Model checking
 --------------

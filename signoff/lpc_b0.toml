@@ -33,7 +33,7 @@ top = "lpc_b0_tb"
 files = ["tb/lpc_tb_if.sv", "tb/lpc_reference.sv", "tb/lpc_tb_pkg.sv", "tb/lpc_b0_tb_pkg.sv", "tb/lpc_b0_tb.sv", "tb/lpc_b0_product_check.sv"]
 defines = ["LPC_REVISION=2"]
 timescale = "1ns/1ps"
-plusargs = ["+test=remote_reset", "+test=saturation", "+test=lost_remote_marker", "+test=backlog_lost_start", "+test=paced_lost_starts"]
+plusargs = ["+test=remote_reset", "+test=saturation", "+test=lost_remote_marker", "+test=backlog_lost_start", "+test=paced_lost_starts", "+test=lost_one_sample_marker", "+test=backlog_lost_twice", "+test=mixed_lost_twice"]
 
 # hand-off views, built by make views-b0 and compared with the committed copies
 [[rebuilt]]

@@ -137,7 +137,7 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
 | `make ir-sources`, `picture` | the IR feed points (signoff/lpc.power.toml), and the floorplan picture of each revision from its GDS |
 | `make model`, `formal` | the Murphi models (installs rumur), and the bank's SBY proof on z3 |
 | `make b0-rtl`, `b0-lint`, `b0-xcheck`, `b0-bench`, `b0-formal` | B0's RTL, lint, four-state check, quick bench runs and bank proof |
-| `make b0-pairing-case` | the B0 runs of the pairing limits on B0 without its seventh patch (must fail) and with it (must pass) |
+| `make b0-pairing-case` | the B0 runs of the pairing limits on B0 without its seventh and eighth patches, and without the eighth (must fail), and with both (must pass) |
 | `make b0-flow`, `b0-eco`, `views-b0`, `b0-own-checks` | B0's flow, hold ECO, views and own checks |
 | `make b0-tree-whatif`, `b0-tree-report` | B0's clock tree on A0's placed database, and both trees side by side |
 | `make c0-flow`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
