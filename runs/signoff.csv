@@ -31,31 +31,31 @@ lpc_a1,timed_endpoints,23314
 lpc_a1,wire_length_um,2.68489e+06
 lpc_b0,bench_dump_cycles,1036
 lpc_b0,bench_pair_interval_cycles,160
-lpc_b0,cell_area_um2,648222
+lpc_b0,cell_area_um2,646857
 lpc_b0,core_area_um2,5.95058e+06
 lpc_b0,die_area_um2,6.0552e+06
 lpc_b0,die_aspect,2
 lpc_b0,excepted_endpoints,0
 lpc_b0,exceptions,2
-lpc_b0,hold_slack_ns,0.002013
+lpc_b0,hold_slack_ns,0.017627
 lpc_b0,period_ns,9.433
-lpc_b0,power_mw,96.4137
-lpc_b0,setup_slack_ns,0.274268
-lpc_b0,synth_cells,26018
-lpc_b0,timed_endpoints,23376
-lpc_b0,wire_length_um,2.66462e+06
+lpc_b0,power_mw,96.4821
+lpc_b0,setup_slack_ns,0.63423
+lpc_b0,synth_cells,26150
+lpc_b0,timed_endpoints,23370
+lpc_b0,wire_length_um,2.67258e+06
 lpc_c0,bench_dump_cycles,1036
 lpc_c0,bench_pair_interval_cycles,160
-lpc_c0,cell_area_um2,648116
+lpc_c0,cell_area_um2,645981
 lpc_c0,core_area_um2,4.76898e+06
 lpc_c0,die_area_um2,4.8672e+06
 lpc_c0,die_aspect,2
 lpc_c0,excepted_endpoints,0
 lpc_c0,exceptions,2
-lpc_c0,hold_slack_ns,0.011165
+lpc_c0,hold_slack_ns,0.029987
 lpc_c0,period_ns,9.433
-lpc_c0,power_mw,97.5147
-lpc_c0,setup_slack_ns,0.233253
-lpc_c0,synth_cells,26018
-lpc_c0,timed_endpoints,23290
-lpc_c0,wire_length_um,2.57262e+06
+lpc_c0,power_mw,97.5297
+lpc_c0,setup_slack_ns,0.310551
+lpc_c0,synth_cells,26150
+lpc_c0,timed_endpoints,23284
+lpc_c0,wire_length_um,2.57004e+06
