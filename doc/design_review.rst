@@ -9,7 +9,8 @@ against the hand-off sheet, with nothing run, gave five more cases, DR14 to DR18
 DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR27. DR28 and DR29
 are gaps in the fixes of DR16 and DR15 that were shown at the ports with legal input after release 1.2's
 layouts, and DR30 is a case worked through the first form of the DR29 fix. DR31 and DR32 are the
-cases of the same two causes that the first fixes left. Every fix below is in the Olivaceous-LPC
+cases of the same two causes that the first fixes left, and DR33 is a target that the layout with
+those fixes missed. Every fix below is in the Olivaceous-LPC
 specification. Bench runs are named as in its section Verification, and layout items are covered by
 run records in ``runs/``.
 
@@ -310,3 +311,11 @@ run records in ``runs/``.
        beat is found in a pulse of 18 samples or more (19 when it ends the code cycle and lost its
        start beat at the local site).
      - B0 bench runs ``backlog_lost_twice`` and ``mixed_lost_twice``, ``make b0-pairing-case``
+   * - DR33
+     - The layout of C0 with the first fixes (run c0_r02) ends with a register skew of 0.516 ns at the
+       slow corner, over C0's target of 0.50 ns, which run c0_r01 met.
+     - medium
+     - A skew ECO on C0's routed database (``flow/c0/skew_eco.tcl``) times every register clock pin
+       on the extraction and brings the leaves outside a 0.44 ns window back into it before the hold
+       ECO. Run c0_r03 ends at 0.456 ns.
+     - run record ``b0_c0_r03``, ``make c0-tree-branches`` on the ECO's database

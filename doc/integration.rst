@@ -4,7 +4,7 @@ Olivaceous-LPC integration notes
 
 Olivaceous-LPC is delivered as one flat hard block (``lpc``) of 3.48 x 1.74 mm with nine SRAM
 macros inside, whose cells and macros fill 51.9% of the core (run r11) in A0 and A1 and 50.8% in
-stepping B0 (runs b0_r01 and b0_r02). The three revisions share the outline, the pin map and the supply pins. These notes give the chip
+stepping B0 (runs b0_r01 to b0_r03). The three revisions share the outline, the pin map and the supply pins. These notes give the chip
 team what it needs to place, power, clock, reset and test the block. The ports and their behaviour
 are in the Olivaceous-LPC interface document, and the design itself in the Olivaceous-LPC
 specification.
@@ -18,8 +18,8 @@ shift. It enters on the north edge between banks 1 and 2, and the block's own tr
 there. At the slow corner of run r11, in functional mode, the tree reaches the registers 2.179 to
 2.679 ns after the pin (mean 2.493 ns) and the macro clock pins earlier by design (mean 1.738 ns), as
 the clock report gives it on sign-off's libraries and extraction.
-In B0 (run b0_r02, the same report) the registers are reached 2.186 to 2.876 ns after the pin (mean
-2.579 ns) and the macro clock pins at a mean of 1.820 ns. The port budgets count from the mean register
+In B0 (run b0_r03, the same report) the registers are reached 2.065 to 3.150 ns after the pin (mean
+2.606 ns) and the macro clock pins at a mean of 1.815 ns. The port budgets count from the mean register
 arrival, so the chip must allow for this insertion delay when it balances ``clk``.
 
 The register interface runs on ``axil_clk`` at 53 MHz, which the block makes from ``clk`` with its
@@ -371,7 +371,7 @@ limits. The drops that the release 1.1 sign-off measured, 0.105% on A0 and A1 an
 Sign-off on run r11 fed the grid only at the crossings that this pitch gives (1,074 for VDD and
 1,064 for VSS) and found a static drop of 1.26 mV (0.105%) on VDD and 1.13 mV on VSS at the typical
 corner, with the activity of the workload run at 116.6 mW. B0 has the same grid and the same feed
-points, and its sign-off (run b0_r02) found 0.81 mV (0.068%) at 96.4 mW. These figures rest on the
+points, and its sign-off (run b0_r03) found 0.83 mV (0.069%) at 96.5 mW. These figures rest on the
 assumed pitch.
 A coarser TopMetal2 pitch feeds the straps at fewer points and raises the drop inside the block, so
 the block's analysis must then be run again with the real crossings.
@@ -422,7 +422,7 @@ clock tree is about a third as costly and its data registers are clock-gated.
    * - pairing limits (interface, section Pairing, rules 2 and 6)
      - none
      - none
-     - from run b0_r02 (none in the B0 layouts of releases 1.1 and 1.2)
+     - from run b0_r03 (none in the B0 layouts of releases 1.1 and 1.2)
 
 A0 suits today's packetizer, which always accepts. A1 honours ``m_dump_tready`` for the next
 stepping's packetizer. While TREADY is low and TVALID high, A1 holds TDATA, TLAST and TVALID, and
@@ -436,8 +436,8 @@ beat, so the dump runs into the next receive window, and after a lost start beat
 both hold a backlog of 16 beats or more time each other out at every pulse start. With A0 or A1 the
 chip should keep the sources paced at the sample rate, since paced sources realign at the next pulse,
 and must allow for a dump that ends in the next receive window after a lost remote marker beat. B0
-from run b0_r02 and C0 from run c0_r02 drop a lone local marker beat after 160 cycles and realign at
-the next pulse with any backlog.
+from run b0_r03 and C0 from run c0_r03 drop a waiting local marker beat after 160 cycles and realign
+at the next pulse with any backlog, after one lost start beat or two at one site.
 
 Both revisions are signed off on run r11. A1 gave SIGNOFF PASS with its frozen check against A0,
 and its release run passed too. The XOR of the two GDS files shows no difference below Metal1, and
@@ -731,7 +731,7 @@ to TopMetal1. In run c0_r01 (``make c0-clutter-grid``) each of the 64 short VDD!
 band has two Metal4-Metal5 vias, each VDDARRAY! stripe 10 and each VSS! stripe 12, with 120
 Metal5-TopMetal1 vias of each net over the macro. The block's share of the 3% IR budget is 2%, as
 for A0 and B0, and rests on the same assumed TopMetal2 pitch of 75.6 um. C0's sign-off measured a
-worst static drop of 0.083% (0.99 mV) on run c0_r02, within the 2% share, and 0.002 mV at the
+worst static drop of 0.081% (0.97 mV) on run c0_r03, within the 2% share, and 0.002 mV at the
 clutter store's supply terminals on run c0_r01.
 
 
@@ -812,12 +812,12 @@ SDC          the block's constraints for ``func`` and ``shift``, clocks and port
 ============ ========================================================================================
 
 The views of A0 and A1 were built from the databases of run r11 (A0 after its hold ECO, and the A1
-respin of it), and those of B0 and C0 from their databases of runs b0_r02 and c0_r02 after their hold
+respin of it), and those of B0 and C0 from their databases of runs b0_r03 and c0_r03 after their hold
 ECOs, by ``make views``. Only the LEF and the three Liberty models of each revision
 are committed, and ``make signoff`` builds them again and compares them with the committed ones. The
 GDS, netlist, SPEF and SDC are built, not committed. Each model is read back in a small top, where
 the clock-to-output of ``m_dump_tdata[0]`` must match the block's own timing within 0.5% (2.909 ns
-in both at the slow corner of r11 in A0 and A1, 3.121 ns in B0 and 3.152 ns in C0).
+in both at the slow corner of r11 in A0 and A1, 2.852 ns in B0 and 3.089 ns in C0).
 
 The views have these limits, and a chip that uses them must allow for them.
 

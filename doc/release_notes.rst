@@ -5,7 +5,7 @@ Olivaceous-LPC release notes
 Olivaceous-LPC ships as three revisions on one outline and pin map and a fourth, derivative C0, on a
 smaller outline. A0 and its metal-only respin A1 are built from the RTL frozen at commit 4eb481a, A1
 with the one patch eco/a1.patch, and stepping B0 and derivative C0 from the same RTL with A1's patch
-and patches of their own (six up to release 1.2, seven after it). Each release below names its
+and patches of their own (six up to release 1.2, eight after it). Each release below names its
 commit and the runs behind its figures, whose records are in runs/.
 
 
@@ -13,16 +13,19 @@ After release 1.2: the pairing limits
 =====================================
 
 The commits after release 1.2 give B0 and C0 the two pairing limits of the interface document
-(section Pairing, rules 2 and 6) as the seventh B0 patch, eco/b0/07-pairing-limits.patch. A lone
-local marker beat in ALIGNED waits at most 160 cycles, so a lost remote marker beat no longer holds
-the dump into the next receive window, and a site whose start beat timed out no longer counts the
-drops of the rest of its pulse against the other site, so backlogged sources realign at the next
-pulse (review items DR28 to DR30). B0 and C0 were laid out again (runs b0_r02 and c0_r02) and give
-SIGNOFF PASS with the release bars on the working build, B0 at 96.41 mW with setup +0.274 ns and hold
-+0.002 ns, and C0 at 97.51 mW with setup +0.233 ns and hold +0.011 ns (run record b0_c0_r02). C0's
-register skew at the slow corner is 0.516 ns, over its target of 0.50 ns (pending row
-``c0_register_skew``). No release is declared with them, since no clean-checkout ``make signoff`` has
-run on these commits. A0 and A1 keep the faults, and so do B0 and C0 of releases 1.1 and 1.2.
+(section Pairing, rules 2 and 6), as the seventh and eighth B0 patches, eco/b0/07-pairing-limits.patch
+and eco/b0/08-pairing-second-pass.patch. A local marker beat waits at most 160 cycles for its remote
+partner, in ALIGNED and, for a pulse of one sample, in SEEK too, so a lost remote marker beat no
+longer holds the dump into the next receive window. A site whose start beat timed out is counted as
+behind the other, its drops of the rest of that pulse do not count against the other site, and its
+own next start beat is dropped at once while it is 16 beats behind, so backlogged sources realign at
+the next pulse after one lost start beat, and after two at one site in pulses of 18 samples or more
+(review items DR28 to DR32). B0 and C0 were laid out again (runs b0_r03 and c0_r03), C0 with a skew
+and setup ECO on its routed database ahead of the hold ECO, and give SIGNOFF PASS with the release
+bars on the working build, B0 at 96.48 mW with setup +0.634 ns and hold +0.018 ns, and C0 at 97.53 mW
+with setup +0.311 ns and hold +0.030 ns and a register skew of 0.456 ns (run record b0_c0_r03). No
+release is declared with them, since no clean-checkout ``make signoff`` has run on these commits. A0
+and A1 keep the faults, and so do B0 and C0 of releases 1.1 and 1.2.
 
 
 Release 1.2

@@ -205,8 +205,8 @@ it leaves out the cycles in which a beat is held by TREADY. A receiver that hold
 cycles per dump therefore ends the dump by cycle 1,262, which is still inside the blanking.
 
 The remote beat of the marker pair may come after the local one, and the blanking runs from the
-local site's last sample. From B0 on, a local marker beat taken at edge M waits alone in its slot up
-to edge M + 160, one sample period. If the remote beat is taken by then the pair forms at M + L and
+local site's last sample. From B0 on, a local marker beat taken at edge M, a pulse of one sample
+included, waits alone in its slot up to edge M + 160, one sample period. If the remote beat is taken by then the pair forms at M + L and
 its dump ends by M + L + 1,198, or near M + L + 1,102 in normal radar timing. Otherwise the ingress
 drops the local beat at edge M + 161 and the remote stream takes no beat after edge M + 160. The
 sequencer is free by then, since the ready register let the local beat in only when it could start a
@@ -799,9 +799,12 @@ The tree uses B0's rules. After the tree, every leaf is brought to one latency a
 0.05 ns after the mean, by its size or by a delay buffer ahead of it, and the clock nets route on
 Metal4 and Metal5, where the balance times them on a global route. On the routed database before
 the hold ECO, the register skew at the slow corner is 0.344 ns (run record c0_r01), within A0's
-0.50 ns, where B0's gated branch means drift 0.63 ns apart after routing. Run c0_r02, laid out again with the
-pairing limits, ends at 0.516 ns after its hold ECO, over the target, because ten dump registers of
-bank 3 hang on two far buffers that arrive late (run record b0_c0_r02).
+0.50 ns, where B0's gated branch means drift 0.63 ns apart after routing. Because the routed tree can
+still spread further than the balance saw (0.516 ns on run c0_r02), a skew ECO on the routed database
+times every register clock pin on the extraction and brings the leaves outside a 0.44 ns window back
+into it, before the hold ECO (``flow/c0/skew_eco.tcl``). A setup pass in the same script then gives
+a buffer to any driver on a failing path at the slow corner whose output slew is over 0.6 ns. On run
+c0_r03 the skew is 0.456 ns after the hold ECO (run record b0_c0_r03).
 
 
 Verification

@@ -29,37 +29,39 @@ rows of runs/signoff.csv. A0, A1 and B0 are the layouts of release 1.1 (50bce47)
 that commit gives again by `strmcmp`, and C0 is run c0_r01. B0 and C0 of release 1.2 (and B0 of
 release 1.1) lack the pairing limits below, as A0 and A1 do.
 
-**B0 and C0 with the pairing limits (commits 70cb647 to b960100): sign-off passes with the release
-bars, no release declared.** A seventh B0 patch (eco/b0/07-pairing-limits.patch) drops a lone local
-marker beat after 160 cycles, so a lost remote marker beat no longer holds the dump into the next
-receive window, and stops a timed-out site's skip drops from timing out the other site, so
-backlogged sources realign at the next pulse (doc/interface.rst, section Pairing, rules 2 and 6).
-`make b0-pairing-case` shows its runs failing without the patch and passing with it. B0 and C0 were
-laid out again (runs b0_r02 and c0_r02, runs/b0_c0_r02.rst), and `signoff run --release` on the
+**B0 and C0 with the pairing limits (commits 70cb647 to fc93709): sign-off passes with the
+release bars, no release declared.** Two B0 patches (eco/b0/07-pairing-limits.patch and
+08-pairing-second-pass.patch) limit how long a local marker beat waits for its partner (160 cycles,
+a one-sample pulse included), so a lost remote marker beat no longer holds the dump into the next
+receive window, and count how far a timed-out site is behind, so backlogged sources realign at the
+next pulse after one or two lost start beats (doc/interface.rst, section Pairing, rules 2 and 6).
+`make b0-pairing-case` shows their runs failing without each patch and passing with both. B0 and C0
+were laid out again (runs b0_r03 and c0_r03, runs/b0_c0_r03.rst), C0 with a skew and setup ECO on its
+routed database ahead of the hold ECO (flow/c0/skew_eco.tcl), and `signoff run --release` on the
 working build gave SIGNOFF PASS lpc_b0 and lpc_c0 (31 checks each), with the own checks of both
-passing. C0's register skew of 0.516 ns misses its 0.50 ns target (pending row `c0_register_skew`).
-The figures below are of these runs for B0 and C0.
+passing. C0's register skew is 0.456 ns against its 0.50 ns target. The figures below are of these
+runs for B0 and C0.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
-| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r02, b960100 | c0_r02, b960100 |  |
-| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.274 ns | +0.233 ns | sign-off |
-| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.002 ns (fast) | +0.011 ns (fast) | sign-off |
-| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 0.690 ns | **0.516 ns (missed)** | own clock check, `make c0-tree-branches` |
+| run, commit |  | r11, 3cc6d8e | r11, 3cc6d8e | b0_r03, fc93709 | c0_r03, fc93709 |  |
+| core clock, setup | 9.433 ns, 0.28 ns uncertainty | +0.286 ns (func, slow) | +0.286 ns | +0.634 ns | +0.311 ns | sign-off |
+| hold, slow and fast | 0.05 ns uncertainty | +0.025 ns (fast) | +0.025 ns | +0.018 ns (fast) | +0.030 ns (fast) | sign-off |
+| register clock skew, slow corner | C0: at most A0's 0.50 ns | 0.502 ns | the same | 1.085 ns | 0.456 ns | own clock check, `make c0-tree-branches` |
 | TREADY to 48 endpoints (DR13) | 0.05 ns to spare | +0.393 ns (what-if) | +0.358 ns (routed) | within sign-off's port budgets | within sign-off's port budgets | `make dr-timing` (A0), sign-off |
 | pair interval, full fan-out | at most 160 cycles | 160 | 160 | 160 | 160 | sign-off bench |
 | dump, marker pair to last beat | 1,200 cycles (A1: plus held cycles) | 1,195 worst, 1,036 workload | the same, held cycles left out | the same as A0 | the same as A0 | sign-off bench |
-| dump after a lost remote marker beat, from the local marker beat | 1,200 cycles | 2,468 (interface's case) | the same | 1,196 | 1,196 (B0's RTL) | `make b0-pairing-case` |
-| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.068% (0.81 mV) | 0.083% (0.99 mV), 2% share | sign-off |
+| dump after a lost remote marker beat, from the local marker beat | 1,200 cycles | 2,468 (interface's case) | the same | 1,196, a one-sample pulse too | 1,196 (B0's RTL) | `make b0-pairing-case` |
+| static IR drop (feeds at 75.6 um) | 3% per rail | 0.105% (1.26 mV) | the same grid | 0.069% (0.83 mV) | 0.081% (0.97 mV), 2% share | sign-off |
 | die and aspect | 5,990,000 to 6,056,000 um2, 1.98 to 2.02 | 6,055,200 um2, 2.000 (3,480 x 1,740 um) | the same | the same | 4,867,200 um2, 2.000 (3,120 x 1,560 um; limit 4,800,000 to 4,950,000 um2) | sign-off goals |
 | utilization, spares included | 52% | 51.9% | the same | 50.8% | 63.4% after the ECO (C0: 58 to 64%) | floorplan check |
-| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.45%, 253 groups | 6.18%, 210 groups | floorplan check, respin |
+| spares | 4% of cell area, a group per 100 um square | 7.24%, 271 groups | 3 spare cells used | 7.37%, 250 groups | 6.11%, 207 groups | floorplan check, respin |
 | scan, shift passes | eight equal chains | 8 x 693 to 694 flops | passes | 8 x 693 to 694 flops | 8 x 688 to 689 flops | own checks |
-| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 26,018 | 26,018 (B0's netlist) | sign-off |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 99.1%, 98.8% (released bench) | the same | sign-off |
+| cells | about 32,000 (limit 64,000) | 26,161 synthesized | 26,166 | 26,150 | 26,150 (B0's netlist) | sign-off |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 98.4%, 98.3% (released bench) | the same | sign-off |
 | mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 16 of 20 (released bench) | the same | sign-off |
 | base layers of A1 | no difference below Metal1 |  | XOR PASS, Metal1 to Via3 differ |  |  | `make xor` |
-| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.41 mW | 97.51 mW | sign-off |
+| power, typical corner | B0 and C0: at most 99 mW | 116.6 mW | 116.6 mW | 96.48 mW | 97.53 mW | sign-off |
 
 The run table and records are in [runs/](runs/README.rst), and the power of A0, B0 and C0 by class
 (macros, clock tree, flops, hold cells, other buffers, logic) in the release notes, section Release 1.2.
@@ -75,31 +77,31 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   other deck of the kit's extra rules, the front-end deck included, found no marker on A0, B0 and C0
   (runs/extra_rules_b0_c0.rst). Sign-off leaves the extra rules out of a release of over 10,000 cells,
   so they run on their own. The density rules are not run, as the block carries no metal fill.
-- A0 and A1, B0 of release 1.1, and B0 and C0 of release 1.2 keep the two pairing faults that the
-  seventh B0 patch mends: a lost remote marker beat holds the local one until the remote's next beat,
-  so the dump ends in the next receive window (2,468 cycles after the local marker beat in the
-  interface's case), and after a lost start beat, sources that both hold 16 or more beats time each
-  other out at every pulse start (doc/interface.rst, section Pairing; review items DR28 and DR29). B0
-  and C0 with the mend read revision 2 in ID, as before it.
-- B0 and C0 with the pairing limits (b0_r02, c0_r02) have not had a clean-checkout `make signoff`,
+- A0 and A1, B0 of release 1.1, and B0 and C0 of release 1.2 keep the pairing faults that the
+  seventh and eighth B0 patches mend: a lost remote marker beat holds the local one until the
+  remote's next start beat, so the dump ends in the next receive window (2,468 cycles after the local
+  marker beat in the interface's case), and after a lost start beat, sources that both hold 16 or
+  more beats time each other out at every pulse start (doc/interface.rst, section Pairing; review
+  items DR28, DR29, DR31 and DR32). B0 and C0 with the mends read revision 2 in ID, as before them.
+- B0 and C0 with both pairing patches (b0_r03, c0_r03) have not had a clean-checkout `make signoff`,
   and the kit's extra DRC rules have not run on their GDS, so no release holds them yet.
-- C0's register clock skew at the slow corner is 0.516 ns on c0_r02 against its 0.50 ns target
-  (pending row `c0_register_skew`; c0_r01 had 0.342 ns). Ten dump registers of bank 3 on two far
-  clock buffers arrive at 2.63 ns and spare flops on trunk nets at 2.12 ns, and resizing the two far
-  buffers makes it worse (runs/b0_c0_r02.rst). No other fix has been tried.
-- B0's register clock skew at the slow corner is 0.690 ns on b0_r02 (0.976 ns on b0_r01) against A0's
-  0.500 ns. Its gated branches drift against the ungated tree, because the tree's estimate weights
-  long clock wires at about twice their routed resistance (runs/b0_r01.rst, section Register skew).
-  B0 has no skew target and meets every other target with it. Its worst hold is +0.002 ns at the fast
-  corner, after the ECO's repair to +0.050 ns was legalized, routed and extracted.
-- C0's clock balance (flow/c0/cts_balance.tcl) adds about 300 delay buffers and larger leaves, which
-  cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.51 mW against its goal of 99 mW.
+- With backlogged sources, a second lost start beat in a pulse of 17 samples or fewer, or of 18 that
+  ends the code cycle after losing its local start beat, still pairs the sites one pulse apart or
+  shifts the next code cycle's codes (doc/interface.rst, section Pairing, rule 2).
+- B0's register clock skew at the slow corner is 1.085 ns on b0_r03 (0.690 ns on b0_r02, 0.976 ns on
+  b0_r01) against A0's 0.500 ns. Its gated branches drift against the ungated tree, because the tree's
+  estimate weights long clock wires at about twice their routed resistance (runs/b0_r01.rst, section
+  Register skew). B0 has no skew target and meets every other target with it, and C0's skew ECO has
+  not been tried on it.
+- C0's clock balance (flow/c0/cts_balance.tcl) adds 300 to 500 buffers and larger leaves (416 on
+  c0_r03), which cost 1.3 to 1.8 mW in the estimate after the tree, and C0 draws 97.53 mW against its
+  goal of 99 mW.
 - At a release, sign-off counts the released bench alone, which has no case for the pairing limits.
-  With it, three mutants of the skip count survive on B0 and C0 (16 of 20 control mutants caught, bar
-  14). The B0 bench's cases with the local start beat of pulse 1 lost catch all three, and no run
-  clears a non-zero skip count by a pair or takes it to 255. A beat with both TUSER[0] and TUSER[1] is
-  under neither limit. The released bench counts a dropped local marker's dump from the drop, so it
-  measured 1,036 cycles where the dump ended 2,468 cycles after the marker beat.
+  With it, three mutants of the behind-count survive on B0 and C0 (95, 101 and 107; 16 of 20 control
+  mutants caught, bar 14), and the new wait-limit branch of rule 2 is not covered. The B0 bench's
+  runs `paced_lost_starts` and `mixed_lost_twice` catch all three, and no run clears a non-zero count
+  by a pair or takes it to 255. The released bench counts a dropped local marker's dump from the drop,
+  so it measured 1,036 cycles where the dump ended 2,468 cycles after the marker beat.
 - B0's own benches run under sign-off's coverage and mutants checks, but not under its bench check.
 - Two mutants survive on every revision: the overflow clear, hidden by the kept tie, and the bank's double
   forwarding hit (`take_copy2_q` with an add-stage hit). The bank proof (`make formal`) fails on the
@@ -140,7 +142,7 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
 | `make b0-pairing-case` | the B0 runs of the pairing limits on B0 without its seventh and eighth patches, and without the eighth (must fail), and with both (must pass) |
 | `make b0-flow`, `b0-eco`, `views-b0`, `b0-own-checks` | B0's flow, hold ECO, views and own checks |
 | `make b0-tree-whatif`, `b0-tree-report` | B0's clock tree on A0's placed database, and both trees side by side |
-| `make c0-flow`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
+| `make c0-flow`, `c0-skew`, `c0-eco`, `c0-ir-sources`, `views-c0`, `c0-own-checks` | C0's flow, skew and setup ECO (variant `skew`), hold ECO, IR feed points (signoff/lpc_c0.power.toml), views and own checks |
 | `make c0-pins-case`, `c0-cts-report` | C0's pin-map comparison with A0's abstract, shown passing and failing, and C0's tree at both corners |
 | `make c0-clutter-grid`, `c0-clutter-grid-case` | vias per stripe, straps over the pin-edge band and IR drop at the pins of C0's clutter store, and the report shown failing |
 | `make b0-tree-branches`, `c0-tree-branches` | register clock latency by clock-gate branch (`BRANCH_ODB_b0=`, `BRANCH_SPEF=` a stem of extracted SPEF) |
