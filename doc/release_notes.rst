@@ -24,7 +24,9 @@ the next pulse after one lost start beat, and after two at one site in pulses of
 and setup ECO on its routed database ahead of the hold ECO, and give SIGNOFF PASS with the release
 bars on the working build, B0 at 96.48 mW with setup +0.634 ns and hold +0.018 ns, and C0 at 97.53 mW
 with setup +0.311 ns and hold +0.030 ns and a register skew of 0.456 ns (run record b0_c0_r03). No
-release is declared with them, since no clean-checkout ``make signoff`` has run on these commits. A0
+release is declared with them yet. Part one of release 1.3, a clean-checkout ``make signoff`` of B0
+and of C0 on commit fc93709 with the release bars, passed and gave both GDS files again (run record
+release_1_3), and part two, A0 and A1 on the same commit, has not run. A0
 and A1 keep the faults, and so do B0 and C0 of releases 1.1 and 1.2.
 
 

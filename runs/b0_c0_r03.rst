@@ -117,7 +117,8 @@ over 0.6 ns a buffer beside it that takes its loads:
 
 The passes of c0_r03 were made by the script before its setup pass was added, and were not run again
 after it; the two versions differ only in the setup pass and in two faults that stopped the second
-pass (the buffer names of an earlier pass, and a tree net looked up by its escaped name).
+pass (the buffer names of an earlier pass, and a tree net looked up by its escaped name). The clean
+run of fc93709 with the committed script gives the same GDS (run record release_1_3).
 
 Layout
 ------
@@ -166,8 +167,8 @@ ns) pass, and the skew ECO was not tried on it.
 Not run or unchecked
 --------------------
 
-* Neither revision has had a clean-checkout ``make signoff`` with the two patches and C0's skew ECO,
-  so no release is declared with them.
+* The clean-checkout ``make signoff`` of B0 and of C0 on fc93709 (part one of release 1.3, run record
+  release_1_3) passed, but A0 and A1 have not run on that commit, so no release is declared.
 * The kit's extra DRC rules were not run on the new GDS files.
 * The skew ECO has only met early leaves on c0_r03. Its moves for late leaves (skipping a single-load
   buffer, a larger size) and for early registers on trunk nets have run only in a trial on c0_r02's

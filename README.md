@@ -39,8 +39,11 @@ next pulse after one or two lost start beats (doc/interface.rst, section Pairing
 were laid out again (runs b0_r03 and c0_r03, runs/b0_c0_r03.rst), C0 with a skew and setup ECO on its
 routed database ahead of the hold ECO (flow/c0/skew_eco.tcl), and `signoff run --release` on the
 working build gave SIGNOFF PASS lpc_b0 and lpc_c0 (31 checks each), with the own checks of both
-passing. C0's register skew is 0.456 ns against its 0.50 ns target. The figures below are of these
-runs for B0 and C0.
+passing. C0's register skew is 0.456 ns against its 0.50 ns target. Part one of release 1.3, a
+clean-checkout `make signoff` of B0 and of C0 on fc93709 with the release bars, passed and rebuilt both
+GDS files equal to b0_r03 and c0_r03 by `strmcmp` (runs/release_1_3.rst). Part two, A0 and A1 on the
+same commit, has not run, so no release is declared. The figures below are of these runs for B0 and
+C0.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -83,8 +86,9 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   marker beat in the interface's case), and after a lost start beat, sources that both hold 16 or
   more beats time each other out at every pulse start (doc/interface.rst, section Pairing; review
   items DR28, DR29, DR31 and DR32). B0 and C0 with the mends read revision 2 in ID, as before them.
-- B0 and C0 with both pairing patches (b0_r03, c0_r03) have not had a clean-checkout `make signoff`,
-  and the kit's extra DRC rules have not run on their GDS, so no release holds them yet.
+- B0 and C0 with both pairing patches (b0_r03, c0_r03) passed part one of release 1.3, but part two
+  (A0 and A1 on fc93709) has not run and the kit's extra DRC rules have not run on their GDS, so no
+  release holds them yet.
 - With backlogged sources, a second lost start beat in a pulse of 17 samples or fewer, or of 18 that
   ends the code cycle after losing its local start beat, still pairs the sites one pulse apart or
   shifts the next code cycle's codes (doc/interface.rst, section Pairing, rule 2).
