@@ -309,7 +309,7 @@ run records in ``runs/``.
      - From B0 a start beat of the site that is behind is at the wait limit once the count of rule 2
        reaches 16, since the other site has dropped that many beats of its pulse. A second lost start
        beat is found in a pulse of 18 samples or more (19 when it ends the code cycle and lost its
-       start beat at the local site).
+       start beat at the local site) while both sources hold a backlog or both are paced.
      - B0 bench runs ``backlog_lost_twice`` and ``mixed_lost_twice``, ``make b0-pairing-case``
    * - DR33
      - The layout of C0 with the first fixes (run c0_r02) ends with a register skew of 0.516 ns at the

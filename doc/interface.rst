@@ -244,9 +244,12 @@ after a core reset.
    slots still pair first. With pulses of equal length at the two sites the site catches up at the
    end of the skipped pulse, so the sites pair again at the next pulse start whatever backlog the
    sources hold. A second lost start beat at either site in the next pulse is still found by this
-   rule when that pulse has 18 samples or more. If that pulse ends the code cycle and lost its start
-   beat at the local site, it needs 19, since with 18 the marker beat is dropped before the other
-   site's start beat and that skip moves the code index of the next code cycle. A skipped pulse
+   rule when that pulse has 18 samples or more and the two sources are alike, both holding a backlog
+   or both sending at the sample rate. If that pulse ends the code cycle and lost its start beat at
+   the local site, it needs 19, since with 18 the marker beat is dropped before the other site's
+   start beat and that skip moves the code index of the next code cycle. If only the source of the
+   site that lost the start beats holds a backlog, its next start beat is already waiting when the
+   other site's start beat of the skipped pulse comes, and the two pair one pulse apart. A skipped pulse
    still counts in the code index, so the later pulses of the code cycle keep their codes.
 3. In ALIGNED the two slots pair one for one. If exactly one of them carries TUSER[0], the state
    becomes SEEK and rule 1 applies to both slots, so the beat without the start bit is dropped and
@@ -599,8 +602,8 @@ Where requests meet
        the code index on by one (at the drop of the timed-out start beat), so the later pulses of
        that code cycle are decoded with the codes they were sent with. The sites pair again at the
        next pulse start, with any backlog in the sources. If that pulse has lost its start beat too,
-       at either site, it is skipped in the same way when it has 18 samples or more (A0 and A1: only
-       with a backlog below 16 beats, section Pairing).
+       at either site, it is skipped in the same way when it has 18 samples or more and the sources
+       are alike (section Pairing, rule 2; A0 and A1: only with a backlog below 16 beats).
    * - a lost beat that carried the code-cycle end
      - A lost local marker beat is not seen, and the code cycle runs on into the next pulses until the
        next local TUSER[1]. A dropped local marker beat still ends the code cycle (rule 5). A lost

@@ -75,7 +75,11 @@ control mutants, bar 14).
 A probe with pulse 2 of 14 to 19 samples, not committed as a run, found the shortest pulse that
 realigns to be 18 samples at either site, and 19 with pulse 2 ending the code cycle and its start
 beat lost at the local site. With 17 samples the two start beats come at the same edge and pair, and
-the backlogged sources then lose pulses 3 and 4 and the next code cycle.
+the backlogged sources then lose pulses 3 and 4 and the next code cycle. A second probe, with the
+losing site's source backlogged and the other at the sample rate, found the losing site's start beat
+of pulse 3 already waiting when the other site's start beat of pulse 2 came at a count of 39, so
+the two paired one pulse apart, on the RTL and in the derived reference alike. This is why
+``mixed_lost_twice`` paces the losing site at 80 or 120 cycles instead.
 
 C0's skew and setup ECO
 -----------------------

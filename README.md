@@ -91,7 +91,9 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   release holds them yet.
 - With backlogged sources, a second lost start beat in a pulse of 17 samples or fewer, or of 18 that
   ends the code cycle after losing its local start beat, still pairs the sites one pulse apart or
-  shifts the next code cycle's codes (doc/interface.rst, section Pairing, rule 2).
+  shifts the next code cycle's codes. So does a second lost start beat when only the losing site's
+  source holds a backlog and the other sends at the sample rate, which a probe run showed on B0's RTL
+  and the derived reference alike (doc/interface.rst, section Pairing, rule 2).
 - B0's register clock skew at the slow corner is 1.085 ns on b0_r03 (0.690 ns on b0_r02, 0.976 ns on
   b0_r01) against A0's 0.500 ns. Its gated branches drift against the ungated tree, because the tree's
   estimate weights long clock wires at about twice their routed resistance (runs/b0_r01.rst, section
