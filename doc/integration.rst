@@ -437,7 +437,9 @@ both hold a backlog of 16 beats or more time each other out at every pulse start
 chip should keep the sources paced at the sample rate, since paced sources realign at the next pulse,
 and must allow for a dump that ends in the next receive window after a lost remote marker beat. B0
 from run b0_r03 and C0 from run c0_r03 drop a waiting local marker beat after 160 cycles and realign
-at the next pulse with any backlog, after one lost start beat or two at one site.
+at the next pulse after a lost start beat while the two sources are alike, both holding a backlog or
+both paced, so with them too the chip should not let one source alone build a backlog (interface
+document, section Pairing, rule 2).
 
 Both revisions are signed off on run r11. A1 gave SIGNOFF PASS with its frozen check against A0,
 and its release run passed too. The XOR of the two GDS files shows no difference below Metal1, and

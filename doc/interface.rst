@@ -242,15 +242,18 @@ after a core reset.
    says, so a start beat of the site that is behind is dropped as at the wait limit once the count
    is 16 or more, two edges after it is taken if it comes at such a count. Two start beats in their
    slots still pair first. With pulses of equal length at the two sites the site catches up at the
-   end of the skipped pulse, so the sites pair again at the next pulse start whatever backlog the
-   sources hold. A second lost start beat at either site in the next pulse is still found by this
-   rule when that pulse has 18 samples or more and the two sources are alike, both holding a backlog
-   or both sending at the sample rate. If that pulse ends the code cycle and lost its start beat at
-   the local site, it needs 19, since with 18 the marker beat is dropped before the other site's
-   start beat and that skip moves the code index of the next code cycle. If only the source of the
-   site that lost the start beats holds a backlog, its next start beat is already waiting when the
-   other site's start beat of the skipped pulse comes, and the two pair one pulse apart. A skipped pulse
-   still counts in the code index, so the later pulses of the code cycle keep their codes.
+   end of the skipped pulse, so the sites pair again at the next pulse start as long as the two
+   sources are alike, both holding a backlog or both sending at the sample rate. With a backlog at
+   one site only, even one lost start beat can pair the sites one pulse apart, since a start beat of
+   the backlogged site can come while the other site is still in the pulse before. With alike
+   sources a second lost start beat at either site in the next pulse is found too when that pulse
+   has 18 samples or more, or 19 if it ends the code cycle and lost its start beat at the local
+   site, since with 18 the marker beat is dropped before the other site's start beat and that skip
+   moves the code index of the next code cycle. In a pulse of 17 samples or fewer a start beat pairs
+   with the other site's start beat of the next pulse. Paced sources then meet again, but sources
+   that both hold a backlog can leave every later pulse unaccumulated for as long as the backlogs
+   last. A skipped pulse still counts in the code index, so the later pulses of the code cycle keep
+   their codes.
 3. In ALIGNED the two slots pair one for one. If exactly one of them carries TUSER[0], the state
    becomes SEEK and rule 1 applies to both slots, so the beat without the start bit is dropped and
    the start beat waits.
@@ -290,12 +293,14 @@ Accumulation
 
 The block counts the sample index ``n`` from 0 at a pulse-start pair, one more for each pair, and
 holds it at 127. After a core reset it is not synced. The first code-cycle end (from a pair or a
-dropped local beat) makes it synced and starts no dump. Every code-cycle end sets the code index to 0.
-A pulse-start pair while synced starts accumulation with the current code index, which is 0 unless pulses
-were skipped at the wait limit since the end, and each later pulse-start pair or skipped pulse moves to the
-next code, modulo 32. The code row is taken from the code table when the pulse-start pair is accepted. A
-code-cycle end while accumulating stops accumulation and starts a dump. A code-cycle end while synced but
-not accumulating starts no dump. Pairs accepted while not accumulating are discarded.
+dropped local beat) makes it synced and starts no dump. Every code-cycle end sets the code index
+to 0. A pulse-start pair while synced starts accumulation with the current code index, which is 0
+unless pulses were skipped at the wait limit since the end, and each later pulse-start pair or
+skipped pulse moves to the next code, modulo 32. A skip decided in the cycle of a code-cycle end
+does not move the index. The code row is taken from the code table when the pulse-start pair is
+accepted. A code-cycle end while accumulating stops accumulation and starts a dump. A code-cycle end
+while synced but not accumulating starts no dump. Pairs accepted while not accumulating are
+discarded.
 
 The products, gates and signs that a pair adds to the cells are defined in the Olivaceous-LPC
 specification, section Function.
@@ -461,12 +466,13 @@ gets SLVERR, a write there has no effect and a read returns 0. A write to a read
 OKAY and has no effect. A byte lane whose WSTRB bit is 0 is not written, so a CODE row needs
 WSTRB[1:0] and a CLEAR needs WSTRB[0].
 
-Counters and status bits live in the core on ``clk``. LOC_DROPS, REM_DROPS and MISMATCHES count at the
-``clk`` edge after the edge at which the beat that decides the drop or the pair is taken. A start beat
-dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the sixteenth drop,
-or two edges after it is taken when its site is 16 or more beats behind as it comes. A local beat
-dropped at the limit of rule 6 is counted at edge M + 161.
-DUMPS counts up at the transfer of a dump's last beat. The counters, the overflow bit and the
+Counters and status bits live in the core on ``clk``. LOC_DROPS, REM_DROPS and MISMATCHES count at
+the ``clk`` edge after the edge at which the beat that decides the drop or the pair is taken. A
+start beat dropped at the wait limit (rule 2 of section Pairing) is counted one edge after the
+sixteenth drop. When its site is behind, it is counted two edges after it is taken if the site is 16
+or more beats behind as it comes, and otherwise one edge after the drop that brings its site's count
+to 16 while it waits. A local beat dropped at the limit of rule 6 is counted at edge M + 161. DUMPS
+counts up at the transfer of a dump's last beat. The counters, the overflow bit and the
 clutter-valid bit are cleared by a core reset.
 
 ``synced`` and ``accumulating`` change at the ``clk`` edge after the acceptance of the pair, or the
@@ -601,9 +607,9 @@ Where requests meet
        and rule 2 drops it after 16 dropped beats, so that pulse is skipped. The skipped pulse moves
        the code index on by one (at the drop of the timed-out start beat), so the later pulses of
        that code cycle are decoded with the codes they were sent with. The sites pair again at the
-       next pulse start, with any backlog in the sources. If that pulse has lost its start beat too,
-       at either site, it is skipped in the same way when it has 18 samples or more and the sources
-       are alike (section Pairing, rule 2; A0 and A1: only with a backlog below 16 beats).
+       next pulse start when the two sources are alike, and a pulse long enough that has lost its
+       start beat too, at either site, is skipped in the same way (section Pairing, rule 2; A0 and
+       A1: only with a backlog below 16 beats).
    * - a lost beat that carried the code-cycle end
      - A lost local marker beat is not seen, and the code cycle runs on into the next pulses until the
        next local TUSER[1]. A dropped local marker beat still ends the code cycle (rule 5). A lost

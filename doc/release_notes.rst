@@ -13,21 +13,22 @@ After release 1.2: the pairing limits
 =====================================
 
 The commits after release 1.2 give B0 and C0 the two pairing limits of the interface document
-(section Pairing, rules 2 and 6), as the seventh and eighth B0 patches, eco/b0/07-pairing-limits.patch
-and eco/b0/08-pairing-second-pass.patch. A local marker beat waits at most 160 cycles for its remote
-partner, in ALIGNED and, for a pulse of one sample, in SEEK too, so a lost remote marker beat no
-longer holds the dump into the next receive window. A site whose start beat timed out is counted as
-behind the other, its drops of the rest of that pulse do not count against the other site, and its
-own next start beat is dropped at once while it is 16 beats behind, so backlogged sources realign at
-the next pulse after one lost start beat, and after two at one site in pulses of 18 samples or more
-(review items DR28 to DR32). B0 and C0 were laid out again (runs b0_r03 and c0_r03), C0 with a skew
-and setup ECO on its routed database ahead of the hold ECO, and give SIGNOFF PASS with the release
-bars on the working build, B0 at 96.48 mW with setup +0.634 ns and hold +0.018 ns, and C0 at 97.53 mW
+(section Pairing, rules 2 and 6), as the seventh and eighth B0 patches,
+eco/b0/07-pairing-limits.patch and eco/b0/08-pairing-second-pass.patch. A local marker beat waits at
+most 160 cycles for its remote partner, in ALIGNED and, for a pulse of one sample, in SEEK too, so a
+lost remote marker beat no longer holds the dump into the next receive window. A site whose start
+beat timed out is counted as behind the other, its drops of the rest of that pulse do not count
+against the other site, and its own next start beat is dropped as at the wait limit once it is 16
+beats behind, so sources that are alike realign at the next pulse after one lost start beat, and
+after two at one site in a pulse long enough (interface document, section Pairing, rule 2; review
+items DR28 to DR32). B0 and C0 were laid out again (runs b0_r03 and c0_r03), C0 with a skew and
+setup ECO on its routed database ahead of the hold ECO, and give SIGNOFF PASS with the release bars
+on the working build, B0 at 96.48 mW with setup +0.634 ns and hold +0.018 ns, and C0 at 97.53 mW
 with setup +0.311 ns and hold +0.030 ns and a register skew of 0.456 ns (run record b0_c0_r03). No
 release is declared with them yet. Part one of release 1.3, a clean-checkout ``make signoff`` of B0
 and of C0 on commit fc93709 with the release bars, passed and gave both GDS files again (run record
-release_1_3), and part two, A0 and A1 on the same commit, has not run. A0
-and A1 keep the faults, and so do B0 and C0 of releases 1.1 and 1.2.
+release_1_3), and part two, A0 and A1 on the same commit, has not run. A0 and A1 keep the faults,
+and so do B0 and C0 of releases 1.1 and 1.2.
 
 
 Release 1.2

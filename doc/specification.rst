@@ -24,18 +24,19 @@ The local down-converter and the remote site's link receiver each send one 32-bi
 per baud, with I in the low half and Q in the high half. TUSER bit 0 marks the first sample of a
 pulse's receive window, bit 1 the last pair of a code cycle and bit 2, together with bit 1, a
 clutter cycle. The ingress (``lpc_ingress``) keeps one beat of each site in a register slot and
-pairs the two slots. Pairs align on the pulse-start bit, so a reset or a lost beat on one side
-skews the pairs for one pulse at most. Three rules keep a lost beat from doing more harm. A start
-beat that has waited while the other site dropped 16 beats is dropped too, so that a lost start beat
-cannot lock the sites one pulse apart. The drops with which its site then skips the rest of that
-pulse are not counted against the other site's next start beat, so sources with any backlog meet
-again at the next pulse, and a start beat of its own that comes while it is still 16 beats behind is
-dropped at once, so that a second lost start beat is found too. A dropped local beat that carries
-TUSER[1] still ends the code cycle, so that a lost remote beat in the last pulse cannot suppress the
-dump, and a local marker beat waits at most 160 cycles for its remote partner (in ALIGNED, and in
-either state when it is a pulse of one sample), so that a lost remote marker beat cannot hold the
-dump past the blanking. A0 and A1 lack the last limit and count the skip drops. The full pairing
-rules are given in the interface document, section Site streams.
+pairs the two slots. Pairs align on the pulse-start bit, so a reset or a lost beat on one side skews
+the pairs up to the next pulse start, within the bounds below. Three rules keep a lost beat from
+doing more harm. A start beat that has waited while the other site dropped 16 beats is dropped too,
+and its pulse is skipped. The drops with which its site then skips the rest of that pulse are not
+counted against the other site's next start beat, and a start beat of its own is dropped as at the
+wait limit once its site is 16 beats behind. So sources that are alike meet again at the next pulse,
+and a second lost start beat is found in a pulse long enough, within the bounds of the interface
+document (section Pairing, rule 2). A dropped local beat that carries TUSER[1] still ends the code
+cycle, so that a lost remote beat in the last pulse cannot suppress the dump, and a local marker
+beat waits at most 160 cycles for its remote partner (in ALIGNED, and in either state when it is a
+pulse of one sample), so that a lost remote marker beat cannot hold the dump past the blanking. A0
+and A1 lack the last limit and count the skip drops. The full pairing rules are given in the
+interface document, section Site streams.
 
 The ingress accepts a pair only when the sequencer can start on it at most two cycles later, so no
 pair waits inside the block. The sample index ``n`` counts pairs from 0 at the pulse-start pair and

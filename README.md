@@ -29,21 +29,21 @@ rows of runs/signoff.csv. A0, A1 and B0 are the layouts of release 1.1 (50bce47)
 that commit gives again by `strmcmp`, and C0 is run c0_r01. B0 and C0 of release 1.2 (and B0 of
 release 1.1) lack the pairing limits below, as A0 and A1 do.
 
-**B0 and C0 with the pairing limits (commits 70cb647 to fc93709): sign-off passes with the
-release bars, no release declared.** Two B0 patches (eco/b0/07-pairing-limits.patch and
+**B0 and C0 with the pairing limits (commits 70cb647 to fc93709): sign-off passes with the release
+bars, no release declared.** Two B0 patches (eco/b0/07-pairing-limits.patch and
 08-pairing-second-pass.patch) limit how long a local marker beat waits for its partner (160 cycles,
 a one-sample pulse included), so a lost remote marker beat no longer holds the dump into the next
-receive window, and count how far a timed-out site is behind, so backlogged sources realign at the
-next pulse after one or two lost start beats (doc/interface.rst, section Pairing, rules 2 and 6).
-`make b0-pairing-case` shows their runs failing without each patch and passing with both. B0 and C0
-were laid out again (runs b0_r03 and c0_r03, runs/b0_c0_r03.rst), C0 with a skew and setup ECO on its
-routed database ahead of the hold ECO (flow/c0/skew_eco.tcl), and `signoff run --release` on the
-working build gave SIGNOFF PASS lpc_b0 and lpc_c0 (31 checks each), with the own checks of both
-passing. C0's register skew is 0.456 ns against its 0.50 ns target. Part one of release 1.3, a
-clean-checkout `make signoff` of B0 and of C0 on fc93709 with the release bars, passed and rebuilt both
-GDS files equal to b0_r03 and c0_r03 by `strmcmp` (runs/release_1_3.rst). Part two, A0 and A1 on the
-same commit, has not run, so no release is declared. The figures below are of these runs for B0 and
-C0.
+receive window, and count how far a timed-out site is behind, so sources that are alike realign at
+the next pulse after one lost start beat, or two in a pulse long enough (doc/interface.rst, section
+Pairing, rules 2 and 6). `make b0-pairing-case` shows their runs failing without each patch and
+passing with both. B0 and C0 were laid out again (runs b0_r03 and c0_r03, runs/b0_c0_r03.rst), C0
+with a skew and setup ECO on its routed database ahead of the hold ECO (flow/c0/skew_eco.tcl), and
+`signoff run --release` on the working build gave SIGNOFF PASS lpc_b0 and lpc_c0 (31 checks each),
+with the own checks of both passing. C0's register skew is 0.456 ns against its 0.50 ns target. Part
+one of release 1.3, a clean-checkout `make signoff` of B0 and of C0 on fc93709 with the release
+bars, passed and rebuilt both GDS files equal to b0_r03 and c0_r03 by `strmcmp`
+(runs/release_1_3.rst). Part two, A0 and A1 on the same commit, has not run, so no release is
+declared. The figures below are of these runs for B0 and C0.
 
 | target (specification) | limit | A0 | A1 | B0 | C0 | check |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -89,11 +89,11 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
 - B0 and C0 with both pairing patches (b0_r03, c0_r03) passed part one of release 1.3, but part two
   (A0 and A1 on fc93709) has not run and the kit's extra DRC rules have not run on their GDS, so no
   release holds them yet.
-- With backlogged sources, a second lost start beat in a pulse of 17 samples or fewer, or of 18 that
-  ends the code cycle after losing its local start beat, still pairs the sites one pulse apart or
-  shifts the next code cycle's codes. So does a second lost start beat when only the losing site's
-  source holds a backlog and the other sends at the sample rate, which a probe run showed on B0's RTL
-  and the derived reference alike (doc/interface.rst, section Pairing, rule 2).
+- Rule 2 realigns the sites only within bounds (doc/interface.rst, section Pairing, rule 2): with a
+  backlog at one site only, one lost start beat can pair the sites one pulse apart, and with alike
+  sources a second lost start beat in a pulse too short for the rule pairs them one pulse apart or
+  shifts the next code cycle's codes; sources that both hold a backlog can then accumulate no later
+  pulse while the backlogs last.
 - B0's register clock skew at the slow corner is 1.085 ns on b0_r03 (0.690 ns on b0_r02, 0.976 ns on
   b0_r01) against A0's 0.500 ns. Its gated branches drift against the ungated tree, because the tree's
   estimate weights long clock wires at about twice their routed resistance (runs/b0_r01.rst, section
