@@ -22,7 +22,7 @@ PLACED := build/flow/results/ihp-sg13g2/lpc/base/3_place.odb
 # landing check: RTL, bench, coverage and mutants of A0 and B0, then the flows of A0 and C0 through placement and
 # their early sign-off
 test: lint xcheck model-test bench-revision ci-signoff b0-lint b0-xcheck ci-signoff-b0 pins-case place ci-floorplan \
-	ci-early kept-tie-case c0-pins-case c0-place ci-floorplan-c0 ci-early-c0 b0-pairing-case
+	ci-early kept-tie-case c0-pins-case c0-place ci-floorplan-c0 ci-early-c0 b0-pairing-case antenna-case
 
 ci-signoff:
 	signoff run signoff/lpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -69,6 +69,7 @@ include scripts/bench_revision.mk
 include scripts/power.mk
 include scripts/picture.mk
 include scripts/pairing.mk
+include scripts/antenna.mk
 
 # lint of the whole RTL
 lint:

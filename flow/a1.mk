@@ -13,7 +13,8 @@ RESPIN_WORK = $(RESPIN_BUILD)/respin/$(RESPIN_VARIANT)
 a1: $(RESPIN_RESULTS)/6_final.gds
 
 # The stock final steps write the GDS last, so it stands for A0's whole result folder.
-$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_SOURCE)/6_final.gds $(RESPIN_FLOW)/a1_respin.tcl $(RESPIN_FLOW)/a1_connect.tcl
+$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_SOURCE)/6_final.gds $(RESPIN_FLOW)/a1_respin.tcl $(RESPIN_FLOW)/a1_connect.tcl \
+  $(RESPIN_FLOW)/route_diodes.tcl
 	mkdir -p $(RESPIN_WORK) $(RESPIN_RESULTS)
 	RESPIN_SOURCE=$(RESPIN_SOURCE) RESPIN_RESULTS=$(RESPIN_RESULTS) RESPIN_WORK=$(RESPIN_WORK) FLOW_DIR=$(RESPIN_FLOW) \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

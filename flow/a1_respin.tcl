@@ -88,6 +88,16 @@ if {$violations || $antennas} {
   error "the respin leaves $violations router violations and $antennas antenna violations"
 }
 
+# macro diodes
+# A respin adds no cell, so every macro input and every gate that a macro drives must still have
+# A0's diode beside it (route_diodes.tcl).
+source $::env(FLOW_DIR)/route_diodes.tcl
+set undiode [lpc_macro_diodes -check]
+puts "a1 macro pins or macro-driven gates without a diode: [llength $undiode]"
+if {[llength $undiode]} {
+  error "the respin leaves macro pins or macro-driven gates without a diode: [lrange $undiode 0 9]"
+}
+
 # rerouted nets
 set rerouted {}
 dict for {name signature} [wire_signatures] {

@@ -50,7 +50,7 @@ $(ECO_WORK)/source.spef: $(ECO_SOURCE)/6_final.odb
 # misses that sign-off does not see. The fast corner goes first in each mode, since it holds most of
 # the misses. The shift repairs run last and see setup at the 40 ns shift period, so the func checks
 # after them are what protect func setup. A session that finds nothing to repair keeps the routing.
-$(ECO_WORK)/func_fast.odb: $(ECO_WORK)/source.spef $(ECO_FLOW)/eco.tcl
+$(ECO_WORK)/func_fast.odb: $(ECO_WORK)/source.spef $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/route_diodes.tcl
 	$(call eco_run,repair,$(ECO_SOURCE)/6_final.odb,$(ECO_WORK)/source,func,fast,func_fast,repair_func_fast)
 
 $(ECO_WORK)/func_slow.odb: $(ECO_WORK)/func_fast.odb

@@ -109,6 +109,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# A hold buffer ahead of a macro input or behind a macro output leaves that pin or gate without
+# its diode (route_diodes.tcl), so the new nets get theirs here and count as changed below.
+source [file join [file dirname [info script]] route_diodes.tcl]
+lpc_macro_diodes
 
 # changed cells and their nets
 set changed {}

@@ -3,7 +3,7 @@
 OWN_BUILD := build/ownchecks
 OWN_FLOW := $(OWN_BUILD)/flow
 OWN_CORNERS := slow fast typ
-OWN_STEPS := scan $(addprefix clock-,$(OWN_CORNERS)) floorplan xcheck a1-scan a1-xcheck xor localize
+OWN_STEPS := scan $(addprefix clock-,$(OWN_CORNERS)) floorplan xcheck antenna a1-scan a1-xcheck a1-antenna xor localize
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff ir-sources own-checks own-copy $(addprefix own-,$(filter-out a1-%,$(OWN_STEPS)))

@@ -41,12 +41,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # extracted database (make b0-eco). The repair strings buffers on the TREADY fan-out again, so
 # they are taken out right after it, while the router still follows the resizer's changes. Done
 # after global route instead, the incremental route met the antenna repair's jumpers and stopped
-# (GRT-0228 on r11).
+# (GRT-0228 on r11). The macros' diodes (route_diodes.tcl) follow the repair, since it can buffer a
+# net into or out of a macro.
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] fanout.tcl]
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. route_diodes.tcl]
 rename ::repair_timing_helper ::repair_timing_both
 proc ::repair_timing_helper {args} {
   ::repair_timing_both -setup {*}$args
   if {[collapse_fanout_buffers]} {
     size_fanout
   }
+  lpc_route_diodes
 }

@@ -38,7 +38,7 @@ c0_skew_session = ECO_STEP=$(2) ECO_ODB=$(3) ECO_SPEF_STEM=$(4) ECO_LABEL=$(5) E
 
 # c0_skew_pass FROM TO: one pass, extracted unless it kept its source with the source's SPEF
 define c0_skew_pass
-$(C0_SKEW_WORK)/$(2).odb: $(C0_SKEW_WORK)/$(1).odb $(abspath flow/c0/skew_eco.tcl)
+$(C0_SKEW_WORK)/$(2).odb: $(C0_SKEW_WORK)/$(1).odb $(abspath flow/c0/skew_eco.tcl flow/route_diodes.tcl)
 	$$(call c0_skew_session,$(abspath flow/c0/skew_eco.tcl),pass,$$<,$(C0_SKEW_WORK)/$(1),$(2))
 	grep '^skew ' $(C0_SKEW_LOGS)/pass_$(2).log
 	test -f $(C0_SKEW_WORK)/$(2).slow.spef -a ! $(C0_SKEW_WORK)/$(2).slow.spef -ot $$@ \
@@ -56,7 +56,7 @@ $(eval $(call c0_skew_pass,pass1,pass2))
 $(eval $(call c0_skew_pass,pass2,pass3))
 
 # setup pass at the slow corner once the clock is final
-$(C0_SKEW_WORK)/setup.odb: $(C0_SKEW_WORK)/pass3.odb $(abspath flow/c0/skew_eco.tcl)
+$(C0_SKEW_WORK)/setup.odb: $(C0_SKEW_WORK)/pass3.odb $(abspath flow/c0/skew_eco.tcl flow/route_diodes.tcl)
 	$(call c0_skew_session,$(abspath flow/c0/skew_eco.tcl),setup,$<,$(C0_SKEW_WORK)/pass3,setup)
 	grep '^setup ' $(C0_SKEW_LOGS)/setup_setup.log
 

@@ -9,6 +9,7 @@
 # again, so make extracts the result.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir cts_branches.tcl]
+source [file join $flow_dir .. route_diodes.tcl]
 
 set step $::env(ECO_STEP)
 set work $::env(ECO_WORK)
@@ -53,6 +54,14 @@ proc start_eco {} {
 
 # The new cells are legalized alone, and the changed nets routed again.
 proc finish_eco {} {
+  # A new buffer ahead of a macro input or behind a macro output leaves that pin or gate without its
+  # diode (route_diodes.tcl), so the new nets get theirs with the other changes.
+  foreach diode [lpc_macro_diodes] {
+    lappend ::changed $diode
+    set net [[$diode findITerm A] getNet]
+    dict set ::nets [$net getName] $net
+  }
+
   # legalize the new cells alone
   set locked {}
   foreach inst [$::block getInsts] {
