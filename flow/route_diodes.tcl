@@ -14,10 +14,15 @@
 namespace eval lpc_diodes {
   variable master_name sg13g2_antennanp
   # A diode of the net within 40 um serves a pin or gate: legalization moves some diodes past the
-  # buffers that crowd a macro's pins, up to 33 um on C0's placed database. The first pass at global
-  # route adds a diode wherever none lies within 10 um, so that pins of one net (the tied mask and
-  # test pins) get a diode each or share one with a near neighbour.
+  # buffers that crowd a macro's pins, up to 33 um on C0's placed database. C0 sets 50 um
+  # (LPC_DIODE_REACH), since its clutter store ends at the core's east edge and the dump stage fills
+  # the rows below its last pins, where the nearest free sites lay 43 to 46 um away after the tree.
+  # The first pass at global route adds a diode wherever none lies within 10 um, so that pins of one
+  # net (the tied mask and test pins) get a diode each or share one with a near neighbour.
   variable reach_um 40.0
+  if {[info exists ::env(LPC_DIODE_REACH)]} {
+    set reach_um $::env(LPC_DIODE_REACH)
+  }
   variable first_reach_um 10.0
   # outward gap between a macro's edge and a new diode's first site
   variable gap_um 1.0

@@ -41,6 +41,11 @@ export LPC_SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # and at 0.541 ns with the clock on Metal4 and Metal5 alone.
 export LPC_CLOCK_ROUTING_LAYERS = Metal4-Metal5
 
+# routing
+# The clutter store ends at the core's east edge and the dump stage fills the rows below its last
+# pins, so the diodes of those pins lie up to 46 um from them (flow/route_diodes.tcl).
+export LPC_DIODE_REACH = 50
+
 # hold repair
 # The incremental global route of the hold ECO met overflow from the routed wires of the east end
 # (GRT-0116 after 89 hold cells on the fifth tree). It may end with overflow for the detailed route
