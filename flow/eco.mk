@@ -62,12 +62,24 @@ $(ECO_WORK)/shift_fast.odb: $(ECO_WORK)/func_slow.odb
 $(ECO_WORK)/shift_slow.odb: $(ECO_WORK)/shift_fast.odb
 	$(call eco_run,repair,$<,$(ECO_WORK)/shift_fast,shift,slow,shift_slow,repair_shift_slow)
 
+# Antenna pass: the nets into a macro that scripts/diode_join.py lists are routed again on Metal4
+# and Metal5 (eco.tcl), and the list after it is kept as a report.
+$(ECO_WORK)/antenna.nets: $(ECO_WORK)/shift_slow.odb $(ECO_FLOW)/../scripts/diode_join.py
+	openroad -python -no_init -exit $(ECO_FLOW)/../scripts/diode_join.py --odb $< --out $@.new \
+	  | tee $(ECO_WORK)/diode_join_before.log | grep '^diode join\|^  '
+	mv $@.new $@
+
+$(ECO_WORK)/antenna.odb: $(ECO_WORK)/antenna.nets $(ECO_FLOW)/eco.tcl
+	ECO_ANTENNA_NETS=$< $(call eco_run,antenna,$(ECO_WORK)/shift_slow.odb,$(ECO_WORK)/shift_slow,func,slow,antenna,antenna)
+	openroad -python -no_init -exit $(ECO_FLOW)/../scripts/diode_join.py --odb $@ --out $(ECO_WORK)/antenna_after.nets \
+	  | tee $(ECO_WORK)/diode_join_after.log | grep '^diode join\|^  '
+
 # The last session's extraction is that of the result, one SPEF a corner, and the unscaled one typical.
-ECO_SPEF_STEM = $(ECO_WORK)/shift_slow
+ECO_SPEF_STEM = $(ECO_WORK)/antenna
 
 # every mode and corner on the result, failing on negative slack
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/shift_slow.odb
-	$(call eco_check,$<,$(ECO_WORK)/shift_slow,after)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/antenna.odb
+	$(call eco_check,$<,$(ECO_WORK)/antenna,after)
 	cp $< $@
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

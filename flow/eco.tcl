@@ -51,6 +51,65 @@ if {$step eq "extract"} {
   exit
 }
 
+# C0's routed wires load its east end beyond what the global router allows itself, so there the
+# incremental routes may end with overflow, which the detailed route below must clear. The antenna
+# repair routes its diodes again, so it is told the same.
+set congestion {}
+if {[info exists ::env(LPC_ECO_ALLOW_CONGESTION)]} {
+  set congestion -allow_congestion
+}
+
+# antenna pass
+# scripts/diode_join.py lists the nets into a macro whose Metal2 wiring reaches neither a diode nor a
+# driver below Metal3 while the macro's own ratio and that Metal2 come within 10 of the limit of
+# 200. They are routed again on Metal4 and Metal5 alone, as A1's respin repairs an antenna, so that
+# only the pin's access stays on Metal2 and the diode joins the gate by Metal4. LPC_REROUTE_NETS names
+# further nets to route again so, where sign-off's drc found a fault in the router's wiring.
+if {$step eq "antenna"} {
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_ANTENNA_NETS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  if {[info exists ::env(LPC_REROUTE_NETS)]} {
+    lappend names {*}$::env(LPC_REROUTE_NETS)
+  }
+  set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+  if {![llength $names]} {
+    puts "eco antenna: no net to route again, database kept"
+    keep_source
+    exit
+  }
+  source [file join [file dirname [info script]] fastroute.tcl]
+  set_routing_layers -signal Metal4-Metal5
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco antenna: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    grt::add_net_to_route $net
+  }
+  global_route {*}$congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $work/${label}_drc.rpt -droute_end_iter 64 -verbose 1
+  set drvs [drt::detailed_route_num_drvs]
+  set antennas [check_antennas]
+  puts "eco antenna: routed again on Metal4 and Metal5: [join $names {, }]"
+  puts "eco antenna router violations: $drvs, antenna violations: $antennas"
+  write_db $work/$label.odb
+  extract $work/$label
+  if {$drvs || $antennas} {
+    error "the router left $drvs violations and $antennas antenna violations"
+  }
+  exit
+}
+
 # libraries by corner
 define_corners {*}$corners
 foreach corner $corners {
@@ -160,13 +219,6 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-# C0's routed wires load its east end beyond what the global router allows itself, so there the
-# incremental routes may end with overflow, which the detailed route below must clear. The antenna
-# repair routes its diodes again, so it is told the same.
-set congestion {}
-if {[info exists ::env(LPC_ECO_ALLOW_CONGESTION)]} {
-  set congestion -allow_congestion
 }
 global_route -end_incremental {*}$congestion
 detailed_route -output_drc $work/${label}_drc.rpt -droute_end_iter 64 -verbose 1

@@ -2,7 +2,7 @@
 # kept-tie and pin-map checks failing
 
 B0_ECO_RESULTS ?= build/b0/flow/results/ihp-sg13g2/lpc/eco
-B0_ECO_SPEF_STEM ?= build/b0/flow/eco/eco/shift_slow
+B0_ECO_SPEF_STEM ?= build/b0/flow/eco/eco/antenna
 B0_OWN_BUILD ?= $(OWN_BUILD)/b0
 B0_OWN_FLOW = $(B0_OWN_BUILD)/flow
 B0_OWN_STEPS := b0-scan $(addprefix b0-clock-,$(OWN_CORNERS)) b0-floorplan b0-xcheck b0-tie b0-pins b0-ir b0-antenna

@@ -1,7 +1,7 @@
 # The project's own checks of derivative C0 on its routed database
 
 C0_ECO_RESULTS ?= build/c0/flow/results/ihp-sg13g2/lpc/eco
-C0_ECO_SPEF_STEM ?= build/c0/flow/eco/eco/shift_slow
+C0_ECO_SPEF_STEM ?= build/c0/flow/eco/eco/antenna
 C0_OWN_BUILD ?= $(OWN_BUILD)/c0
 C0_OWN_FLOW = $(C0_OWN_BUILD)/flow
 C0_OWN_STEPS := c0-scan $(addprefix c0-clock-,$(OWN_CORNERS)) c0-floorplan c0-xcheck c0-tie c0-pins c0-ir c0-antenna

@@ -52,3 +52,6 @@ export LPC_DIODE_REACH = 50
 # to clear, and the ECO fails unless that route ends with no violation. On the fifth tree the route
 # after the antenna diodes still refused the congested guides (DRT-0352).
 export LPC_ECO_ALLOW_CONGESTION = 1
+# Sign-off's drc found a Metal2 notch (M2.b) of 5 nm in the router's wiring of this net on C0's layout
+# with the macro diodes (run c0_r04 before its antenna pass), so the antenna pass routes it again.
+export LPC_REROUTE_NETS = u_cmul/net9606
