@@ -10,7 +10,8 @@ DR19 to DR23, and the plan for derivative C0 in one round, which gave DR24 to DR
 are gaps in the fixes of DR16 and DR15 that were shown at the ports with legal input after release 1.2's
 layouts, and DR30 is a case worked through the first form of the DR29 fix. DR31 and DR32 are the
 cases of the same two causes that the first fixes left, and DR33 is a target that the layout with
-those fixes missed. Every fix below is in the Olivaceous-LPC
+those fixes missed. DR34 is a rule of the technology that the GDS of every revision broke
+while sign-off passed. Every fix below is in the Olivaceous-LPC
 specification. Bench runs are named as in its section Verification, and layout items are covered by
 run records in ``runs/``.
 
@@ -319,3 +320,19 @@ run records in ``runs/``.
        on the extraction and brings the leaves outside a 0.44 ns window back into it before the hold
        ECO. Run c0_r03 ends at 0.456 ns.
      - run record ``b0_c0_r03``, ``make c0-tree-branches`` on the ECO's database
+   * - DR34
+     - The GDS of A0 and A1 (run r11), B0 (b0_r03) and C0 (c0_r03) break the technology's antenna
+       limit on SRAM inputs, 7 to 14 nets each, up to 277 on Metal2 against 200 (metal area summed
+       up the layers over gate area, a driver or diode counted only from the metal that joins it).
+       The router's check and sign-off pass them, since they see neither the metal nor the gates
+       inside a macro, and the kit's deck passes most of them, since it counts a driver that only a
+       higher metal joins.
+     - high
+     - Every signal input of a macro and every gate that a macro output drives gets an
+       sg13g2_antennanp beside it after the setup repair at global route, and the ECOs give the nets
+       that they split theirs. An antenna pass at the end of the hold ECO routes again on Metal4 and
+       Metal5 each net whose diode the router joined only above Metal2 while its Metal2 brings the
+       gate within 10 of the limit (specification, section Antenna diodes). A strict copy of the
+       kit's deck judges each GDS as an own check.
+     - ``make antenna-a0``, ``antenna-a1``, ``antenna-b0``, ``antenna-c0`` on the new layouts,
+       ``make antenna-case``

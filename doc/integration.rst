@@ -763,6 +763,15 @@ nor after 5 h 18 min in a second run. The block's own deck of the same two rules
 sign-off of A0, B0 and C0, and found no marker on A0 and B0 in the release 1.1 run, nor on B0 and C0
 in the release 1.2 run.
 
+The kit's antenna deck counts a diode or driver for every layer once any metal joins it to the gate,
+and sign-off leaves antennas to the router's check, which sees nothing inside the SRAM macros. The
+GDS files of releases 1.2 and earlier break the antenna limit on 7 to 14 SRAM inputs each (up to 277
+on Metal2 against 200) in the stricter reading, in which a diode or driver counts for a layer only
+once the metal up to that layer joins it. The layouts with a diode at every macro input (runs r12,
+b0_r04 and c0_r04, not yet released) show no gate at or above 200 in that reading (own check
+``antenna``, ``make antenna-a0`` and the like). A chip that runs an antenna check on the merged
+layout should use the stricter reading at the block's macros.
+
 
 Fast corner
 ===========

@@ -9,6 +9,22 @@ and patches of their own (six up to release 1.2, eight after it). Each release b
 commit and the runs behind its figures, whose records are in runs/.
 
 
+After release 1.2: antenna diodes at the macros
+===============================================
+
+The layouts of every release up to 1.2, and B0 and C0 with the pairing limits below (runs b0_r03
+and c0_r03), break the technology's antenna limit on SRAM inputs: 7 to 14 nets each, up to 277 on
+Metal2 against 200 (review item DR34). Sign-off passed them, since its antenna check reads only the
+routed wires against the LEF and its drc leaves antennas aside. The commits after release 1.2 give
+every macro input and every gate that a macro drives a diode beside it, and end the hold ECO with an
+antenna pass that routes again on Metal4 and Metal5 each macro input whose diode the router joined
+only above Metal2 (specification, section Antenna diodes). The own check ``antenna`` runs a strict
+copy of the kit's antenna deck on each GDS. All four revisions were laid out again with them (runs
+r12, b0_r04 and c0_r04), with the RTL of r11, b0_r03 and c0_r03, and give SIGNOFF PASS with the
+release bars on the working build; the strict check finds no gate at or above 200 on any of them
+(run record r12_b0_c0_r04). No release is declared with them yet. A chip team that holds a GDS of
+release 1.2 or earlier holds the antenna faults.
+
 After release 1.2: the pairing limits
 =====================================
 

@@ -523,6 +523,33 @@ of the die, from (0, 0) to (150, 150) um, near its pads. It holds no cells, no s
 grid. It is a placement blockage and a routing obstruction on Metal1 to Metal5, the rows stop at
 its edge, and the power grid is cut back from it. The west pins start 10 um above it.
 
+Antenna diodes
+--------------
+
+The technology limits the cumulative metal area on a net, from Metal1 up to the layer being etched,
+to 200 times the gate area that it joins, and a diode or a driver protects the gate on a layer
+only once metal up to that layer joins it to the gate. An SRAM input's own wire inside the macro
+already takes up to 41% of that ratio, and the router's antenna check does not see the metal and
+gates inside a macro, so a route that reaches a macro pin on Metal2 before it reaches a driver can
+break the limit while that check passes. Every signal input of a macro therefore has an
+sg13g2_antennanp beside its pin, and every gate that a macro output drives has one beside that gate.
+The flow places them after the setup repair at global route (``flow/route_diodes.tcl``), where
+pins of one net within 10 um of each other may share a diode, and places more wherever a diode of
+the net does not lie within 40 um of the pin or gate (50 um on C0, whose dump stage fills the rows
+below the last pins of the clutter store, at the core's east edge). The hold ECO and C0's skew and setup ECO give
+the nets that they split their diodes in the same way, and A1, which adds no cell, must find every
+pin and gate still served.
+
+A diode beside the pin protects the gate on Metal2 only if the route joins it there. Where the
+router reaches the diode by Metal3 and runs the pin's wire on Metal2 into the channel, the gate
+still collects that Metal2. The last session of the hold ECO is therefore an antenna pass:
+``scripts/diode_join.py`` follows each macro input's wire from the pin over Metal1, Via1 and Metal2
+alone, and where that part holds neither a diode nor a driver it estimates the gate's ratio from the
+macro's own ratio in its LEF (ANTENNAMAXAREACAR) and that Metal2. A net estimated above 190 is routed
+again on Metal4 and Metal5, so that only the pin's access stays on Metal2. On the three nets that
+the strict check measured, the estimate came within 2 of its figure. The strict antenna check (``make antenna-a0`` and the like, section
+Verification) reads each revision's GDS with the macros' contents.
+
 
 Power
 =====
@@ -975,6 +1002,22 @@ updates since the previous clear. Because the property covers 32-bit sums it run
 and it closes by k-induction with a 24-step base case. The cover task reaches a dump read that takes
 each of the three forwarding sources and one after a hold. A copy of the bank with delayed copy 2
 removed, and one with the priority of the sum register and copy 1 swapped, both fail the proof.
+
+Antenna check
+-------------
+
+The sign-off tool and the router's check judge antennas without the metal and gates inside the
+macros, and the kit's antenna deck counts a diode or a driver for every layer once any metal joins it
+to the gate. ``make antenna-a0``, ``antenna-a1``, ``antenna-b0`` and ``antenna-c0`` (own check
+``antenna`` of each revision) therefore run a stricter copy of the kit's deck on the GDS, made from
+it at run time, in which a diode or driver counts for a layer only once the metal up to that layer
+joins it to the gate, and ``scripts/antenna_check.py`` judges the report. A gate whose cumulative
+metal ratio is above 200 and at most 220 is listed and may stand, since this reading counts a little
+more than the kit's rule; a higher ratio, or a marker of any other antenna rule, fails. So do a
+missing or unreadable report, a deck that stops before its last rule and a report without the rule
+categories. ``make antenna-case`` (in ``make test``) draws a gate under a Metal2 plate at a ratio of
+308: alone, and with a diode that joins the plate only through Metal3, the check must fail, and with
+the diode on the gate's own Metal1 it must pass. The deck takes over half an hour on this die.
 
 
 Sign-off names

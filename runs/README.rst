@@ -31,6 +31,9 @@ A dash means the run did not reach that stage.
    b0_r03, "B0 with the eighth patch; sign-off with the release bars on the working build", GDS (ECO), +0.634, 0.00, "+0.018 (fast)", 0, 0, "3,024,142", B0 patches of 608b56b
    c0_r03, "C0 with the eighth patch and its skew and setup ECO; sign-off with the release bars on the working build", GDS (skew ECO and ECO), +0.311, 0.00, "+0.030 (fast)", 0, 0, "3,023,265", B0 patches of 608b56b
    b0_r03 and c0_r03 (1.3 part one), "make signoff with the release bars of B0 and of C0 from clean checkouts of fc93709", GDS (ECO; C0 skew ECO and ECO), "B0 +0.634; C0 +0.311", "0.00; 0.00", "B0 +0.018; C0 +0.030", 0, 0, "3,024,142; C0 3,023,265", B0 patches of 608b56b
+   r12, "antenna diodes at the macros, antenna pass in the hold ECO; A1 respin on it; sign-off with the release bars on the working build", GDS (ECO and A1), +0.266, 0.00, "+0.028 (shift, fast)", 0, 0, "3,100,971", 4eb481a
+   b0_r04, "B0 with the antenna diodes and pass; sign-off with the release bars on the working build", GDS (ECO), +0.649, 0.00, "+0.012 (fast)", 0, 0, "3,034,386", B0 patches of 608b56b
+   c0_r04, "C0 with the antenna diodes and pass; sign-off with the release bars on the working build", GDS (skew ECO and ECO), +0.267, 0.00, "+0.008 (fast)", 0, 0, "3,033,821", B0 patches of 608b56b
 
 Area is the design area that OpenROAD reports (standard cells, spares and the nine macros, 2,377,284 um2 of
 them). The records that follow give the cause and fix of each run.
@@ -40,6 +43,7 @@ Records: `r01 <r01_trial_placement.rst>`_, `r02 <r02_first_route.rst>`_, `r03 <r
 `r08 to r11 <r08_a1_fanout.rst>`_, `r11 base and A1 <r11_a0_base.rst>`_, `r11 timing scripts on sign-off's libraries
 <r11_timing_libraries.rst>`_, `release 1.0.1 <release_1_0_1.rst>`_, `release 1.1 <release_1_1.rst>`_, `B0's tree on A0 <b0_tree_a0.rst>`_,
 `b0_r01 <b0_r01.rst>`_, `latch-up rules <latchup_r11.rst>`_, `B0 second mutant draw <b0_mutants_seed2.rst>`_, `c0_r01 <c0_r01.rst>`_, `extra rules on B0 <extra_rules_b0.rst>`_, `release 1.2 <release_1_2.rst>`_,
-`extra rules on B0 and C0 <extra_rules_b0_c0.rst>`_, `b0_r02 and c0_r02 <b0_c0_r02.rst>`_, `b0_r03 and c0_r03 <b0_c0_r03.rst>`_, `release 1.3 part one <release_1_3.rst>`_. Other records: `A1 respin trial on r06
+`extra rules on B0 and C0 <extra_rules_b0_c0.rst>`_, `b0_r02 and c0_r02 <b0_c0_r02.rst>`_, `b0_r03 and c0_r03 <b0_c0_r03.rst>`_, `release 1.3 part one <release_1_3.rst>`_, `r12, b0_r04 and c0_r04
+<r12_b0_c0_r04.rst>`_. Other records: `A1 respin trial on r06
 <a1_respin_r06.rst>`_, `XOR trials <xor_r06.rst>`_, `localization <localize_r06.rst>`_. The figures of the
 last whole sign-off run are in ``signoff.csv``, written by ``signoff run --record``.
