@@ -22,7 +22,8 @@ address inputs, such as A_ADDR[7] of bank 0's imaginary SRAM on A0 (277). Sign-o
 (check_antennas on the routed wires) sees neither the metal nor the gates inside a macro, its drc
 leaves antennas aside, and the kit's antenna deck counts a driver that only a higher metal joins, so
 every check passed. The SRAM's own wire on an input takes up to 41% of the limit
-(ANTENNAMAXAREACAR up to 82 in its LEF).
+(ANTENNAMAXAREACAR up to 82 in its LEF). Those figures are of the strict reading of the earlier GDS
+files; they were not rebuilt for this record, so the own check ``antenna`` has not run on them.
 
 Mend
 ----
