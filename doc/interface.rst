@@ -244,16 +244,18 @@ after a core reset.
    slots still pair first. With pulses of equal length at the two sites the site catches up at the
    end of the skipped pulse, so the sites pair again at the next pulse start as long as the two
    sources are alike, both holding a backlog or both sending at the sample rate. With a backlog at
-   one site only, even one lost start beat can pair the sites one pulse apart, since a start beat of
-   the backlogged site can come while the other site is still in the pulse before. With alike
-   sources a second lost start beat at either site in the next pulse is found too when that pulse
-   has 18 samples or more, or 19 if it ends the code cycle and lost its start beat at the local
-   site, since with 18 the marker beat is dropped before the other site's start beat and that skip
-   moves the code index of the next code cycle. In a pulse of 17 samples or fewer a start beat pairs
-   with the other site's start beat of the next pulse. Paced sources then meet again, but sources
-   that both hold a backlog can leave every later pulse unaccumulated for as long as the backlogs
-   last. A skipped pulse still counts in the code index, so the later pulses of the code cycle keep
-   their codes.
+   one site only, a start beat lost at the other site can leave the sites up to one pulse apart for
+   each 16 samples of its pulse beyond the 17th (three in a pulse of 65 to 80 samples), since each
+   start beat of the backlogged site that comes while the other site is still in that pulse times
+   out on its drops. A start beat lost at the backlogged site is found as with alike sources. With
+   alike sources a second lost start beat at either site in the next pulse is found too when that
+   pulse has 18 samples or more, or 19 if it ends the code cycle and lost its start beat at the
+   local site, since with 18 the marker beat is dropped before the other site's start beat and that
+   skip moves the code index of the next code cycle. In a pulse of 17 samples or fewer a start beat
+   pairs with the other site's start beat of the next pulse. Paced sources then meet again, but
+   sources that both hold a backlog can leave every later pulse unaccumulated for as long as the
+   backlogs last. A skipped pulse still counts in the code index, so the later pulses of the code
+   cycle keep their codes.
 3. In ALIGNED the two slots pair one for one. If exactly one of them carries TUSER[0], the state
    becomes SEEK and rule 1 applies to both slots, so the beat without the start bit is dropped and
    the start beat waits.

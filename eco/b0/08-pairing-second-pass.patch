@@ -28,10 +28,10 @@
    // beat, so they are not counted toward that beat's wait. Counting them would let backlogged
 -  // sources time each other out at every pulse start. The count runs on through a later timeout of
 -  // the same site, so a second lost start beat at either site is still found.
-+  // sources time each other out at every pulse start. The other site has already dropped as many
-+  // beats of the pulse as the count says, so a start beat of the site that is behind is at the wait
-+  // limit once the count reaches it. The count runs on through that timeout, so a second lost start
-+  // beat at either site is still found.
++  // sources time each other out at every pulse start. The other site has dropped as many beats of
++  // the pulse as the count says, so a start beat of the site that is behind is at the wait limit
++  // once the count reaches it. The count runs on through that timeout, so a second lost start beat
++  // at either site is still found while the sources are alike and the pulse has 18 samples or more.
    assign local_skipping = (skip_owed_q != 8'd0) & ~skip_remote_q;
    assign remote_skipping = (skip_owed_q != 8'd0) & skip_remote_q;
    assign skip_own_drop = skip_remote_q ? remote_plain_drop : local_plain_drop;

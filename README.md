@@ -107,10 +107,11 @@ The run table and records are in [runs/](runs/README.rst), and the power of A0, 
   diodes and on the strict check. B0's highest estimate after the pass is 180.9, on A_ADDR[1] of bank
   2's real SRAM.
 - Rule 2 realigns the sites only within bounds (doc/interface.rst, section Pairing, rule 2): with a
-  backlog at one site only, one lost start beat can pair the sites one pulse apart, and with alike
-  sources a second lost start beat in a pulse too short for the rule pairs them one pulse apart or
-  shifts the next code cycle's codes; sources that both hold a backlog can then accumulate no later
-  pulse while the backlogs last.
+  backlog at one site only, a start beat lost at the other site can leave the sites up to one pulse
+  apart for each 16 samples of its pulse beyond the 17th, and with alike sources a second lost start
+  beat in a pulse too short for the rule pairs them one pulse apart or shifts the next code cycle's
+  codes; sources that both hold a backlog can then accumulate no later pulse while the backlogs
+  last.
 - B0's register clock skew at the slow corner is 1.030 ns on b0_r04 (1.085 ns on b0_r03, 0.690 ns on
   b0_r02, 0.976 ns on b0_r01) against A0's 0.500 ns. Its gated branches drift against the ungated tree, because the tree's
   estimate weights long clock wires at about twice their routed resistance (runs/b0_r01.rst, section
